@@ -1,0 +1,188 @@
+ide_bridge specification
+========================
+
+ide_bridge is the outbound MMIO IDE bridge of one CXL x16 root port. It takes posted MMIO writes from the transaction layer on the
+west edge, merges them into 64-byte lines, encrypts and authenticates each line with AES-256-GCM under its stream's key, and sends
+each line as one IDE packet of four 256-bit beats to the link layer on the east edge. The CPU has six such ports and one copy of
+this block in each. We implement it flat, as one level named ``ide_bridge``, in ASAP7 with one core clock at 1.0625 GHz, about
+50,000 placed cells and 12 SRAM macros.
+
+What is seen at the ports, the registers and the TAP is in ``interface.rst``. This note gives the structure behind it, its sizes
+and margins, and the floorplan, clocking and power plan. The design review and the cases that it found are in
+``design_review.rst``, and the ordering models in ``model.rst``.
+
+Data flow
+---------
+
+#. Every west input is registered at the port (cycle 0 of a transfer). A skid entry keeps ``west_ready`` a register output.
+#. The store merger compares {stream, line address} against 16 open lines (cycle 1). A hit merges the enabled bytes. A miss takes
+   a free slot out of 64 and a free open-line entry, and the new entry is visible to the next cycle's compare. The byte-valid
+   word of the line is kept in flops and updated in the same cycle, so a line that becomes full is known at once.
+#. In cycle 2 the 32-byte half is written by masked write into four of the eight line-data macros, and the whole byte-valid word
+   into the ninth macro. A line that closed in cycle 1 reaches the stream sequencer, which reads the stream's 64-bit invocation
+   counter, increments it and writes it back in the same cycle, writes the per-slot table (address, stream, counter) and pushes
+   the slot onto the line queue.
+#. The keystream engine pops lines in queue order, and issues their AES jobs into two interleaved slots of its round lanes.
+#. The packer reads the line data and its byte-valid word, forces invalid bytes to zero, XORs the keystream, and sends the header,
+   two ciphertext beats and the MAC beat. GHASH absorbs the header block, the four ciphertext blocks and the length block.
+
+Every close decision goes through one close port, one a cycle, in the order in which it is decided. The counter is allocated at
+that port, so close order, counter order and east order are the same. A fence or a drain holds the merger until all of its lines
+have passed the close port, so no store behind it can merge into a line from before it, and no line opened after it can take a
+lower counter.
+
+Configuration packets are executed in the merger stage, in order with the stores. KEY, ENABLE 0 and COUNTER first close the
+stream's lines and then wait until the whole block is empty. Waiting for the whole block, and not only for the stream, keeps the
+round-key port free during key expansion without an engine stall, and key changes are rare. The merger takes no transfer behind
+the packet until the key is expanded and H is stored, so a store right after a KEY packet is merged under the new key.
+
+Keystream engine
+----------------
+
+A lane is one AES round with a composite-field S-box, split in two register stages. "High throughput FPGA implementation of
+Advanced Encryption Standard algorithm" (section 1) gives the reason: a composite-field S-box can be pipelined where a table
+cannot. Stage A holds the isomorphic map and the GF(2^4)
+inversion, stage B the inverse map, the affine transform, ShiftRows, MixColumns and AddRoundKey. Two blocks (slots) alternate
+between the stages, so a block takes 28 cycles and each lane does one block-round every cycle.
+
+All lanes share one 128-bit round-key read a cycle. The two 128x64 macros hold the high and low halves of each round key at
+address {stream, round}. The read is issued two cycles ahead of use and registered, and the register fans out to every state bit
+of every lane. A job is therefore LANES blocks of one stream. The key port is busy with rounds 1 to 14, so round key 0 comes from
+a per-stream flop table and is applied as a block enters the lane.
+
+Jobs belong to lines and issue in queue order, data blocks first, with no idle cycle in a slot. At LANES = 2 a line takes two data
+jobs, (count 2, count 3) and (count 4, count 5), and a mask job (J0(c), J0(c+1)) unless its stream carries the mask for c. The
+mask for c + 1 is carried per stream with its counter, and a line that finds a carried mask for its own counter skips the mask
+job. So the lines of one stream alternate three and two jobs, and the engine averages 2.5 jobs, 35 cycles, a line. A mask job may
+issue only while its stream carries no unused mask, which keeps a long east stall from overwriting a mask that a waiting line
+still needs. At LANES = 1 each line takes five single-block jobs and nothing is carried.
+
+The packer has two keystream buffers. A line is popped only when a buffer is free, and every result of its jobs has a place
+before the job issues, so the lanes never stall. No job runs ahead of its line, so a line that finds the block idle has both
+slots at once.
+
+Sizes and margins
+-----------------
+
+Throughput. With LANES lanes and 5 blocks of 14 rounds a line, the engine needs 70 / LANES cycles a line: 35 cycles at LANES = 2,
+which is 64 bytes in 32.9 ns, or 1.94 GB/s at 1.0625 GHz. GHASH needs 6 blocks of 4 cycles, 24 cycles a line, and the packer 4
+beats. LANES = 3 would need 23.3 cycles a line, below GHASH's 24, so we build 1 or 2 lanes.
+
+Latency of a closing store with no other line in the block:
+
+====== ==================================================================
+Cycle  Step
+====== ==================================================================
+0      store in the west port register
+1      CAM compare, byte-valid update, line full, close decided
+2      masked write; counter allocated, slot table written, line queued
+3      line popped, first jobs chosen, round-key read for round 1 issued
+4      both data jobs load, one in each slot (slot B one cycle later)
+4-31   rounds 1 to 14, two cycles each
+32-33  ciphertext XOR, header beat in the east port register
+34     first ciphertext beat in the east port register
+====== ==================================================================
+
+That leaves 6 cycles of the 40, at either lane count, because the first two data jobs start at once in the two slots. A third
+round stage would add 14 cycles, so the round stays at two stages of about 450 ps of logic each at SS.
+
+Timing. The period is 941 ps (1.0625 GHz rounded up), with 28 ps of setup and 8 ps of hold uncertainty, 5% OCV, the slow corner
+SS at 0.63 V and 100 C, and hold also at FF. The counter loop (8:1 select, 64-bit increment, write back) is the one loop that must
+close in a cycle. The SRAMs have a 218 ps clock-to-output and typical-only views, which we derate by 10%, and 50 ps of setup and
+hold at every corner.
+
+Memories
+--------
+
+=========== ================== ===== =============== =============== ========================================
+Role        Macro              Count Ports           Address         Contents
+=========== ================== ===== =============== =============== ========================================
+line data   fakeregfile_64x64  8     1 read, 1 write slot            macro k holds bytes 8k to 8k+7 of a line
+byte valid  fakeregfile_64x64  1     1 read, 1 write slot            one bit a byte
+round keys  fakeram7_128x64    2     single          {stream, round} high and low halves of rk0 to rk14
+hash keys   fakeram7_64x256    1     single          stream          H in the upper half, the lower half zero
+=========== ================== ===== =============== =============== ========================================
+
+Each macro sits behind a wrapper with the MBIST multiplexer and compare. The kit ships no usable simulation model for these
+macros, so rtl/models holds our own, with the kit's pin names.
+
+Macro area: 9 x 8.36 x 28.0 um = 2,107 um2, 2 x 16.72 x 21.6 um = 722 um2 and 33.25 x 46.8 um = 1,556 um2, 4,385 um2 in all.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ================================ ===========
+Clock      Port       func, capture, mbist             shift
+========== ========== ================================ ===========
+clk        clk        0.941 ns                         10 ns
+jtag_tck   jtag_tck   20 ns                            20 ns
+========== ========== ================================ ===========
+
+jtag_tck is asynchronous to clk. The crossings are the MBIST request with its held macro mask (TAP to core), the MBIST done,
+aborted and fail bits (core to TAP, a synchronized done with held results), the core reset seen by the TAP, and the drop-count
+snapshot (a request and acknowledge with a held copy).
+
+rst_n asserts asynchronously into a two-flop synchronizer on clk, and its output passes two more clk registers before it becomes
+the core's synchronous reset and gates west_ready and east_valid. Both ports therefore change only on clk edges, and the port
+gating and the core enter reset in the same cycle. The core uses a synchronous reset so that every core flop can be a scan flop,
+because ASAP7 has no scan flop with an asynchronous reset. In test_mode the synchronizer is bypassed from the pin. jtag_trst_n
+resets the TAP. The minimum reset lengths in ``interface.rst`` follow from these stages: rst_n must reach the second pipeline
+register and be seen by the TAP's synchronizer (3 jtag_tck cycles), and jtag_trst_n must reach the core's synchronizer of the TAP
+request.
+
+======= ========= ======= ================================================
+Mode    test_mode scan_en Timed
+======= ========= ======= ================================================
+func    0         0       functional paths, macro wrappers functional
+shift   1         1       scan chains at 100 MHz
+capture 1         0       functional paths at speed
+mbist   0         0       BIST paths into the macros, wrappers on BIST
+======= ========= ======= ================================================
+
+Floorplan
+---------
+
+The outline is 2:1, long from west to east, at 53% utilization (standard cells and macros over the core) at the floorplan. The
+floorplan script derives the core from the synthesized cell area and the macro area, so the size follows the netlist until RTL
+freeze. On the plan's estimate of about 57,000 cells the core is about 225 x 112 um.
+
+::
+
+    north   clk, rst_n
+    +--------------------------------------------------------------+
+    | west  | merger    | AES lane 0         | line store | packer |
+    | port  | CAM       |--------------------| 3 x 3,     | east   |
+    | regs  | sequencer | key macros, rk0,   | north edge | port   |
+    |       | slot      | key expansion      |            |--------|
+    |       | table     |--------------------|------------| GHASH  |
+    |       | TAP, MBIST| AES lane 1         | bus rows   | macro  |
+    +--------------------------------------------------------------+
+    south   JTAG and scan pins
+
+- The line store sits beside the packer, because its 512-bit read plus 64 valid bits is the widest bus. Its nine macros stand in
+  three columns of three, flush with the north edge, which leaves about 28 um of rows south of them. Two columns are mirrored so
+  that they share one pin channel, and the third faces the packer. Macros block M1 to M4, and only M6 runs east to west over a
+  macro, so the keystream, mask and header buses run east through the rows south of the store.
+- The round-key macros sit between the two lanes, so the round-key fan-out is symmetric.
+- GHASH and its macro sit in the south-east beside the packer.
+- Macros are flush with the core edge or leave at least 14 um of rows, keep halos for pin access and hold buffers, and lie on the
+  manufacturing grid.
+- The clock enters at the north centre, and the tree root sits at the core centre.
+
+Power grid
+----------
+
+Signal routing uses M1 to M7. M8 and M9 carry power only. The grid has M1 and M2 rails, straps on M5 to M7, and an M8 and M9 mesh
+under the bumps. Bumps sit on a 50 um lattice over the block, VDD and VSS alternating, and sign-off feeds each rail only at its
+bumps. The specification allows 3% of static drop per rail at 1.25 times the peak-workload power, which is 2.4% at the bench's
+peak power, or 16.8 mV of the typical corner's 0.7 V. The SRAMs count 1.2 mW per 64x64, 1.6 mW per 128x64 and 3.5 mW per 64x256
+macro, 17.5 mW for the twelve.
+
+Test
+----
+
+- 16 scan chains of equal length, stitched by placement, shifted at 100 MHz from the south-edge pins. Clock gates are ICG cells
+  whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
+- The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. MBIST runs a March C-
+  test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.
+- SLVT is at most 25% of instances, LVT is unrestricted.
