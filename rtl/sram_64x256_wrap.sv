@@ -1,0 +1,58 @@
+// Single-port 64x256 SRAM with its BIST access and read check.
+module sram_64x256_wrap (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data,
+  input  logic         bist_enable,
+  input  logic         bist_write,
+  input  logic         bist_read,
+  input  logic [6:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_clear,
+  output logic         bist_fail
+);
+
+  logic         bist_in_range;
+  logic         macro_enable;
+  logic         macro_write;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_write_data;
+  logic         check;
+  logic         expected;
+
+  // BIST SELECT
+  // The march sweeps 128 words when a deep macro is tested, so words 64 to 127 are skipped here.
+  assign bist_in_range = !bist_addr[6];
+  assign macro_enable = bist_enable ? (bist_write || bist_read) && bist_in_range : enable;
+  assign macro_write = bist_enable ? bist_write : write;
+  assign macro_addr = bist_enable ? bist_addr[5:0] : addr;
+  assign macro_write_data = bist_enable ? {256{bist_data}} : write_data;
+
+  // MACRO
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_addr),
+    .wd_in   (macro_write_data),
+    .rd_out  (read_data)
+  );
+
+  // READ CHECK
+  always_ff @(posedge clk) begin
+    check <= bist_enable && bist_read && bist_in_range;
+    expected <= bist_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (check && read_data != {256{expected}}) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
