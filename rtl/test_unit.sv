@@ -28,6 +28,7 @@ module test_unit (
   logic [15:0] status;
   logic [16:0] drops;
 
+  logic        start_pending;     // tck: a start taken while the core is in reset
   logic        start_request;     // tck: held until the run ends or the core resets
   logic [11:0] start_mask;        // tck: held with start_request
   logic        status_done;
@@ -65,7 +66,7 @@ module test_unit (
     .drops        (drops)
   );
 
-  assign status = {status_fail, 1'b0, status_aborted, start_request || busy_seen, status_done};
+  assign status = {status_fail, 1'b0, status_aborted, start_pending || start_request || busy_seen, status_done};
   assign drops = {drops_valid, drops_value};
 
   // CLK TO TCK SYNCHRONIZERS
@@ -98,20 +99,25 @@ module test_unit (
   );
 
   // MBIST REQUEST AND RESULTS (TCK)
-  // A start needs both busy and done seen low, because the two may fall a tck cycle apart.
+  // A start needs both busy and done seen low, because the two may fall a tck cycle apart. A start taken
+  // while the core is in reset waits for the reset to end, and a request that the reset meets is aborted.
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
+      start_pending <= 1'b0;
       start_request <= 1'b0;
       start_mask <= 12'd0;
       status_done <= 1'b0;
       status_aborted <= 1'b0;
       status_fail <= 12'd0;
-    end else if (tap_start && !start_request && !busy_seen && !done_seen && !core_reset_seen) begin
-      start_request <= 1'b1;
+    end else if (tap_start && !start_pending && !start_request && !busy_seen && !done_seen) begin
+      start_pending <= 1'b1;
       start_mask <= tap_mask;
       status_done <= 1'b0;
       status_aborted <= 1'b0;
       status_fail <= 12'd0;
+    end else if (start_pending && !core_reset_seen) begin
+      start_pending <= 1'b0;
+      start_request <= 1'b1;
     end else if (start_request && done_seen) begin
       start_request <= 1'b0;
       status_done <= 1'b1;
