@@ -28,7 +28,7 @@ module store_merger (
   input  logic [5:0]   release_slot,
   output logic         key_start,
   output logic [2:0]   key_stream,
-  output logic [255:0] key_value,
+  output logic [255:0] key,
   input  logic         key_done,
   output logic         carry_clear,
   output logic [2:0]   carry_clear_stream,
@@ -37,6 +37,7 @@ module store_merger (
   input  logic         engine_idle,
   input  logic         ghash_idle,
   input  logic         packer_idle,
+  input  logic         key_idle,
   input  logic         mbist_request,
   output logic         bist_grant,
   input  logic         mbist_active,
@@ -420,7 +421,7 @@ module store_merger (
     if (core_rst) begin
       block_empty <= 1'b0;
     end else begin
-      block_empty <= sequencer_idle && engine_idle && ghash_idle && packer_idle && !close_fire;
+      block_empty <= sequencer_idle && engine_idle && ghash_idle && packer_idle && key_idle && !close_fire;
     end
   end
 
@@ -490,7 +491,7 @@ module store_merger (
 
   // Interface byte j is key byte j, which the key schedule wants in the top byte first.
   for (genvar j = 0; j < 32; j++) begin : g_key_byte
-    assign key_value[255-8*j -: 8] = port_data[8*j +: 8];
+    assign key[255-8*j -: 8] = port_data[8*j +: 8];
   end
 
   // STAGE HANDSHAKE
