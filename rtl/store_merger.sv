@@ -11,6 +11,9 @@ module store_merger (
   input  logic         port_half,
   input  logic [2:0]   port_stream,
   input  logic         port_config,
+  input  logic         port_load,
+  input  logic [2:0]   load_stream,
+  input  logic [45:0]  load_line_addr,
   output logic         write_enable,
   output logic [5:0]   write_slot,
   output logic         write_half,
@@ -115,14 +118,32 @@ module store_merger (
   assign packet_act = stage_config && packet_phase == PACKET_WAIT && block_empty;
 
   // CAM COMPARE
+  // A transfer is compared while it enters the port register, against the table as it stands after
+  // this cycle's close and open, so the stage starts from a registered match.
   logic [ENTRIES-1:0] stream_match;
   logic [ENTRIES-1:0] hit_entry;
+  logic [ENTRIES-1:0] load_match;
+  logic               load_same;
+  logic [ENTRIES-1:0] close_entry;
+  logic [ENTRIES-1:0] open_entry;
   logic               hit;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       stream_match[i] = entry_valid[i] && entry_stream[i] == port_stream;
-      hit_entry[i] = stream_match[i] && entry_addr[i] == port_line_addr;
+      load_match[i] = entry_valid[i] && entry_stream[i] == load_stream && entry_addr[i] == load_line_addr;
+    end
+  end
+
+  assign load_same = load_stream == port_stream && load_line_addr == port_line_addr;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hit_entry <= '0;
+    end else if (port_load) begin
+      hit_entry <= (load_match & ~close_entry & ~open_entry) | (open_entry & {ENTRIES{load_same}});
+    end else begin
+      hit_entry <= hit_entry & ~close_entry;
     end
   end
 
@@ -214,8 +235,6 @@ module store_merger (
   logic               timeout_allowed;
   logic               timeout_close;
   logic               close_fire;
-  logic [ENTRIES-1:0] close_entry;
-  logic [ENTRIES-1:0] open_entry;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] expired;
   logic               timeout_due;
@@ -550,7 +569,7 @@ module store_merger (
   one_close_source : assert property (@(posedge clk) disable iff (core_rst)
     $onehot0({full_close, capacity_close, sweep_close, timeout_close}));
   one_close_entry : assert property (@(posedge clk) disable iff (core_rst) $onehot0(close_entry));
-  single_match : assert property (@(posedge clk) disable iff (core_rst) $onehot0(hit_entry));
+  single_match : assert property (@(posedge clk) disable iff (core_rst) port_valid |-> $onehot0(hit_entry));
   open_needs_free_entry : assert property (@(posedge clk) disable iff (core_rst)
     store_open |-> (capacity_close || |first_free));
   offer_is_reserved : assert property (@(posedge clk) disable iff (core_rst)
@@ -563,6 +582,10 @@ module store_merger (
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       for (int i = 0; i < ENTRIES; i++) begin
+        if (port_valid) begin
+          match_ahead : assert (hit_entry[i] == (entry_valid[i] && entry_stream[i] == port_stream
+                                                 && entry_addr[i] == port_line_addr));
+        end
         if (entry_valid[i]) begin
           slot_held_once : assert (!slot_free[entry_slot[i]] && !(offer_valid && offer_slot == entry_slot[i])
                                    && !(slot_release && release_slot == entry_slot[i]));

@@ -18,22 +18,32 @@ module west_port (
   output logic [45:0]  port_line_addr,
   output logic         port_half,
   output logic [2:0]   port_stream,
-  output logic         port_config
+  output logic         port_config,
+  output logic         port_load,
+  output logic [2:0]   load_stream,
+  output logic [45:0]  load_line_addr
 );
 
-  localparam int WIDTH = 256 + 32 + 46 + 1 + 3 + 1;
+  typedef struct packed {
+    logic         is_config;
+    logic [2:0]   stream;
+    logic         half;
+    logic [45:0]  line_addr;
+    logic [31:0]  byte_en;
+    logic [255:0] data;
+  } transfer_t;
 
-  logic [WIDTH-1:0] west_word;
-  logic [WIDTH-1:0] port_word;
-  logic [WIDTH-1:0] skid_word;
-  logic             ready;
-  logic             skid_valid;
-  logic             accept;
-  logic             advance;
-  logic             port_load;
-  logic             skid_load;
-  logic             port_clk;
-  logic             skid_clk;
+  transfer_t west_word;
+  transfer_t load_word;
+  transfer_t port_word;
+  transfer_t skid_word;
+  logic      ready;
+  logic      skid_valid;
+  logic      accept;
+  logic      advance;
+  logic      skid_load;
+  logic      port_clk;
+  logic      skid_clk;
 
   assign west_word = {west_config, west_stream, west_half, west_line_addr, west_byte_en, west_data};
 
@@ -67,8 +77,13 @@ module west_port (
     .gated_clk   (port_clk)
   );
 
+  // The merger sees the key that enters the register, so it can compare it one cycle ahead.
+  assign load_word = skid_valid ? skid_word : west_word;
+  assign load_stream = load_word.stream;
+  assign load_line_addr = load_word.line_addr;
+
   always_ff @(posedge port_clk) begin
-    port_word <= skid_valid ? skid_word : west_word;
+    port_word <= load_word;
   end
 
   assign {port_config, port_stream, port_half, port_line_addr, port_byte_en, port_data} = port_word;
