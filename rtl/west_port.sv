@@ -37,6 +37,7 @@ module west_port (
   transfer_t load_word;
   transfer_t port_word;
   transfer_t skid_word;
+  logic      ready;
   logic      skid_valid;
   logic      accept;
   logic      advance;
@@ -47,8 +48,10 @@ module west_port (
   assign west_word = {west_config, west_stream, west_half, west_line_addr, west_byte_en, west_data};
 
   // HANDSHAKE
-  // Ready means an empty skid entry, so west_ready is a flop output gated only by the core reset.
-  assign west_ready = !skid_valid && !core_rst;
+  // The ready flop is always the inverse of skid_valid. It is kept apart so that the port output
+  // does not hang on the skid select, which fans out to every bit of the port register. It resets
+  // high, so west_ready rises in the first cycle after core_rst falls.
+  assign west_ready = ready && !core_rst;
   assign accept = west_valid && west_ready;
   assign advance = !port_valid || !port_stall;
   assign port_load = advance && (skid_valid || accept);
@@ -58,11 +61,13 @@ module west_port (
     if (core_rst) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
+      ready <= 1'b1;
     end else begin
       if (advance) begin
         port_valid <= skid_valid || accept;
       end
       skid_valid <= !advance && (skid_valid || accept);
+      ready <= advance || !(skid_valid || accept);
     end
   end
 
@@ -99,5 +104,6 @@ module west_port (
 
   // ASSERTIONS
   skid_only_when_full : assert property (@(posedge clk) disable iff (core_rst) skid_valid |-> port_valid);
+  ready_only_when_empty : assert property (@(posedge clk) disable iff (core_rst) ready |-> !skid_valid);
 
 endmodule
