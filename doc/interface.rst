@@ -87,7 +87,8 @@ Stores and lines
 ~~~~~~~~~~~~~~~~
 
 A store is merged only if its stream is enabled and keyed. A store to any other stream is dropped and counted in the drop
-counter (16 bits, saturating, readable through the TAP). A store with no byte enabled is accepted and has no effect.
+counter (16 bits, saturating, readable through the TAP), whatever its byte enables. A store with no byte enabled to an enabled
+and keyed stream is accepted and has no effect.
 
 The bridge holds up to 16 open lines. A store whose stream and line address match an open line writes its enabled bytes into that
 line; later data for a byte replaces earlier data. A store that matches no open line opens a new one, and the store that follows
