@@ -1,0 +1,1775 @@
+`timescale 1ns/1ps
+
+module ide_bridge_tb;
+  import ide_model_pkg::*;
+
+  localparam bit [3:0] OP_KEY = 4'h1;
+  localparam bit [3:0] OP_ENABLE = 4'h2;
+  localparam bit [3:0] OP_COUNTER = 4'h3;
+  localparam bit [3:0] OP_FENCE = 4'h4;
+  localparam bit [3:0] OP_TIMEOUT = 4'h5;
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_MBIST_START = 4'b0010;
+  localparam bit [3:0] IR_STATUS = 4'b0011;
+  localparam bit [3:0] IR_DROPS = 4'b0100;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE = 32'h10de_b001;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int ORDER_SLACK = 40;       // cycles a fence, drain or capacity close may take to pass the close port
+  localparam real RST_MIN_NS = 60.0;     // 4 clk cycles and 3 jtag_tck cycles
+  localparam real TRST_MIN_NS = 20.0;    // 1 jtag_tck cycle and 4 clk cycles
+
+  // PORTS
+  logic clk = 0;
+  logic rst_n = 0;
+  logic west_valid = 0;
+  logic [255:0] west_data = 0;
+  logic [31:0] west_byte_en = 0;
+  logic [45:0] west_line_addr = 0;
+  logic west_half = 0;
+  logic [2:0] west_stream = 0;
+  logic west_config = 0;
+  logic east_ready = 0;
+  logic jtag_tck = 0;
+  logic jtag_tms = 1;
+  logic jtag_tdi = 0;
+  logic jtag_trst_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = 0;
+  wire west_ready;
+  wire east_valid;
+  wire [255:0] east_data;
+  wire east_first;
+  wire east_last;
+  wire jtag_tdo;
+  wire [15:0] scan_out;
+
+  ide_bridge dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .west_valid(west_valid),
+    .west_ready(west_ready),
+    .west_data(west_data),
+    .west_byte_en(west_byte_en),
+    .west_line_addr(west_line_addr),
+    .west_half(west_half),
+    .west_stream(west_stream),
+    .west_config(west_config),
+    .east_valid(east_valid),
+    .east_ready(east_ready),
+    .east_data(east_data),
+    .east_first(east_first),
+    .east_last(east_last),
+    .jtag_tck(jtag_tck),
+    .jtag_tms(jtag_tms),
+    .jtag_tdi(jtag_tdi),
+    .jtag_tdo(jtag_tdo),
+    .jtag_trst_n(jtag_trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  real period_ns = 0.941;
+  longint cycle = 0;
+  longint last_rise = 0;       // ps
+  bit port_checks_on = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 20) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  // Own generator, so a run repeats exactly whatever seeds the simulator uses.
+  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic bit [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned bound);
+    return (bound == 0) ? 0 : int'(random64() % bound);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic bit [255:0] random256();
+    return {random64(), random64(), random64(), random64()};
+  endfunction
+
+  // CLOCKS
+  // The simulator can round $realtime to whole units inside an expression, so it is read into a variable first.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  longint period_ps = 941;
+  longint high_ps = 470;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      clk = 1;
+      #(high_ps / 1000.0);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #10.0;
+      jtag_tck = ~jtag_tck;
+    end
+  end
+
+  // RESET TRACKING
+  // Edges are counted from the assertion and release of rst_n. Ports must be low from the third edge after the fall
+  // through the fourth edge after the rise; transfers at the first two edges after the fall are taken but lost.
+  int fall_edges = 0;
+  int rise_edges = 1000;
+  int resets = 0;
+  longint rise_cycle = 0;
+  longint first_free_cycle = 0;   // first edge at which a transfer counts again
+
+  always @(negedge rst_n) begin
+    fall_edges = 0;
+    model_reset();
+    packet_abort();
+  end
+
+  function automatic bit in_reset();
+    return !rst_n || rise_edges <= 4;
+  endfunction
+
+  function automatic bit ports_must_be_low();
+    return (!rst_n && fall_edges >= 3) || (rst_n && rise_edges <= 4);
+  endfunction
+
+  // PORT TIMING CHECKS
+  always @(west_ready)
+    if (port_checks_on && now_ps() != last_rise)
+      fail($sformatf("west_ready changed at %0d ps, away from a rising clk edge", now_ps()));
+
+  always @(east_valid)
+    if (port_checks_on && now_ps() != last_rise)
+      fail($sformatf("east_valid changed at %0d ps, away from a rising clk edge", now_ps()));
+
+  // WEST DRIVER
+  class WestItem;
+    bit is_config;
+    bit [2:0] stream;
+    bit [45:0] addr;
+    bit half;
+    bit [255:0] data;
+    bit [31:0] byte_en;
+    int gap;
+    int after_packets = 0;    // offered only once this many packets have left
+    int after_beat = 0;       // and this many cycles after the last east beat
+    longint accepted = -1;
+  endclass
+
+  WestItem west_queue [$];
+  WestItem west_current = null;
+
+  always @(negedge clk) begin
+    if (west_current == null && west_queue.size() > 0) begin
+      if (west_queue[0].gap > 0)
+        west_queue[0].gap--;
+      else if (packets_total >= west_queue[0].after_packets && cycle >= last_beat_cycle + west_queue[0].after_beat)
+        west_current = west_queue.pop_front();
+    end
+    if (west_current != null) begin
+      west_valid = 1;
+      west_config = west_current.is_config;
+      west_stream = west_current.stream;
+      west_line_addr = west_current.addr;
+      west_half = west_current.half;
+      west_data = west_current.data;
+      west_byte_en = west_current.byte_en;
+    end else begin
+      west_valid = 0;
+    end
+  end
+
+  function automatic WestItem store_item(bit [2:0] stream, bit [45:0] addr, bit half, bit [255:0] data, bit [31:0] byte_en,
+                                         int gap = 0);
+    WestItem item = new;
+    item.is_config = 0;
+    item.stream = stream;
+    item.addr = addr;
+    item.half = half;
+    item.data = data;
+    item.byte_en = byte_en;
+    item.gap = gap;
+    return item;
+  endfunction
+
+  function automatic WestItem config_item(bit [3:0] opcode, bit [2:0] stream, bit [255:0] data, int gap = 0);
+    WestItem item = new;
+    item.is_config = 1;
+    item.stream = stream;
+    item.addr = {42'(random64()), opcode};
+    item.half = 1'(random64());
+    item.data = data;
+    item.byte_en = 32'(random64());
+    item.gap = gap;
+    return item;
+  endfunction
+
+  function automatic WestItem send_store(bit [2:0] stream, bit [45:0] addr, bit half, bit [255:0] data, bit [31:0] byte_en,
+                                         int gap = 0);
+    WestItem item = store_item(stream, addr, half, data, byte_en, gap);
+    west_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic WestItem send_config(bit [3:0] opcode, bit [2:0] stream, bit [255:0] data = 0, int gap = 0);
+    WestItem item = config_item(opcode, stream, data, gap);
+    west_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic void send_line(bit [2:0] stream, bit [45:0] addr, int gap = 0);
+    bit first_half = 1'(random64());
+    void'(send_store(stream, addr, first_half, random256(), 32'hffff_ffff, gap));
+    void'(send_store(stream, addr, !first_half, random256(), 32'hffff_ffff));
+  endfunction
+
+  function automatic void send_key(bit [2:0] stream);
+    void'(send_config(OP_KEY, stream, random256()));
+  endfunction
+
+  task automatic west_drain();
+    while (west_queue.size() > 0 || west_current != null)
+      @(posedge clk);
+  endtask
+
+  // EAST READY DRIVER
+  int east_mode = 0;          // 0 always ready, 1 random cycles, 2 random long stalls
+  int east_ready_percent = 60;
+  int east_stall_left = 0;
+  int east_stall_request = 0;
+
+  always @(negedge clk) begin
+    if (east_stall_request > 0) begin
+      east_stall_left = east_stall_request;
+      east_stall_request = 0;
+    end
+    if (east_stall_left > 0) begin
+      east_ready = 0;
+      east_stall_left--;
+    end else begin
+      case (east_mode)
+        0: east_ready = 1;
+        1: east_ready = chance(east_ready_percent);
+        default: begin
+          east_ready = 1;
+          if (chance(1)) begin
+            east_stall_left = 20 + below(180);
+            east_ready = 0;
+          end else if (chance(15)) begin
+            east_ready = 0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // REFERENCE STATE
+  class Epoch;
+    longint cycle;
+    bit keyed;
+    Aes256 aes;
+    block_t h;
+    bit counter_load;
+    bit [63:0] counter;
+  endclass
+
+  class StreamState;
+    bit enabled;
+    bit keyed;
+    Epoch epochs [$];
+    int packet_epoch;
+    bit [63:0] next_counter;
+    bit may_have_open;
+    int packets;
+  endclass
+
+  class Store;
+    int id;
+    bit [2:0] stream;
+    bit [45:0] addr;
+    bit half;
+    bit [255:0] data;
+    bit [31:0] byte_en;
+    int epoch;
+    longint cycle;
+    int opens;                // 1 opens a line, 0 merges into an open one, -1 either
+  endclass
+
+  class LineStores;
+    Store stores [$];
+  endclass
+
+  class OpenLine;
+    bit [2:0] stream;
+    bit [45:0] addr;
+    bit [63:0] mask;
+  endclass
+
+  class PacketRecord;
+    bit [2:0] stream;
+    bit [45:0] addr;
+    bit [63:0] counter;
+    bit [63:0] mask;
+    int stores;
+    int first_store_id;
+    longint header_cycle;
+    longint beat1_cycle;
+    longint last_cycle;
+  endclass
+
+  StreamState streams [8];
+  LineStores pending [bit [48:0]];
+  OpenLine open_lines [$];
+  PacketRecord packet_log [$];
+  int store_ids = 0;
+  int timeout_cycles = 256;
+  int drops = 0;
+  longint drop_cycles [$];    // cycle of each counted drop since the last reset
+  longint last_reset_cycle = 0;
+  longint max_close_bound = 0;
+  int packets_total = 0;
+  int stores_total = 0;
+  int transfers_total = 0;
+
+  function automatic void new_epoch(bit [2:0] stream, bit key_load, bit [255:0] key, bit counter_load, bit [63:0] counter,
+                                    bit unkey = 0);
+    StreamState state = streams[stream];
+    Epoch last = state.epochs[$];
+    Epoch next = new;
+    next.cycle = cycle;
+    next.keyed = last.keyed;
+    next.aes = last.aes;
+    next.h = last.h;
+    if (key_load) begin
+      next.keyed = 1;
+      next.aes = new(key);
+      next.h = next.aes.encrypt(0);
+    end
+    if (unkey)
+      next.keyed = 0;
+    next.counter_load = counter_load;
+    next.counter = counter;
+    state.epochs.push_back(next);
+    state.keyed = next.keyed;
+  endfunction
+
+  function automatic void close_stream(bit [2:0] stream);
+    for (int i = open_lines.size() - 1; i >= 0; i--)
+      if (open_lines[i].stream == stream)
+        open_lines.delete(i);
+    streams[stream].may_have_open = 0;
+  endfunction
+
+  function automatic bit model_exact();
+    if (timeout_cycles != 0)
+      return 0;
+    foreach (streams[s])
+      if (streams[s].may_have_open)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void model_reset();
+    pending.delete();
+    open_lines.delete();
+    timeout_cycles = 256;
+    drops = 0;
+    drop_cycles.delete();
+    last_reset_cycle = cycle;
+    max_close_bound = 0;
+    for (int s = 0; s < 8; s++) begin
+      Epoch first = new;
+      streams[s] = new;
+      first.cycle = cycle;
+      first.counter_load = 1;
+      first.counter = 0;
+      streams[s].epochs.push_back(first);
+      streams[s].packet_epoch = 0;
+      streams[s].next_counter = 0;
+    end
+    resets++;
+  endfunction
+
+  // An MBIST run drains every stream and leaves them all unkeyed; enables and counters stay.
+  function automatic void model_mbist();
+    for (int s = 0; s < 8; s++) begin
+      close_stream(3'(s));
+      new_epoch(3'(s), 0, 0, 0, 0, 1);
+    end
+  endfunction
+
+  function automatic bit [63:0] store_mask(bit half, bit [31:0] byte_en);
+    return half ? {byte_en, 32'h0} : {32'h0, byte_en};
+  endfunction
+
+  function automatic void apply_transfer(WestItem item);
+    StreamState state = streams[item.stream];
+    transfers_total++;
+    if (item.is_config) begin
+      case (item.addr[3:0])
+        OP_KEY: begin
+          close_stream(item.stream);
+          new_epoch(item.stream, 1, item.data, 0, 0);
+        end
+        OP_ENABLE: begin
+          if (item.data[0]) begin
+            state.enabled = 1;
+          end else begin
+            close_stream(item.stream);
+            new_epoch(item.stream, 0, 0, 0, 0);
+            state.enabled = 0;
+          end
+        end
+        OP_COUNTER: begin
+          close_stream(item.stream);
+          new_epoch(item.stream, 0, 0, 1, item.data[63:0]);
+        end
+        OP_FENCE: begin
+          close_stream(item.stream);
+          new_epoch(item.stream, 0, 0, 0, 0);
+        end
+        OP_TIMEOUT: begin
+          timeout_cycles = int'(item.data[15:0]);
+          if (timeout_cycles != 0) begin
+            foreach (open_lines[i])
+              streams[open_lines[i].stream].may_have_open = 1;
+            open_lines.delete();
+          end
+        end
+        default: ;
+      endcase
+      return;
+    end
+    if (!state.enabled || !state.keyed) begin
+      if (drops < 65535)
+        drops++;
+      drop_cycles.push_back(cycle);
+      return;
+    end
+    if (item.byte_en == 0)
+      return;
+    begin
+      Store store = new;
+      bit [48:0] key = {item.stream, item.addr};
+      store.id = store_ids++;
+      store.stream = item.stream;
+      store.addr = item.addr;
+      store.half = item.half;
+      store.data = item.data;
+      store.byte_en = item.byte_en;
+      store.epoch = state.epochs.size() - 1;
+      store.cycle = cycle;
+      store.opens = -1;
+      stores_total++;
+      if (model_exact()) begin
+        int hit = -1;
+        foreach (open_lines[i])
+          if (open_lines[i].stream == item.stream && open_lines[i].addr == item.addr)
+            hit = i;
+        if (hit >= 0) begin
+          store.opens = 0;
+          open_lines[hit].mask |= store_mask(item.half, item.byte_en);
+          if (&open_lines[hit].mask)
+            open_lines.delete(hit);
+        end else begin
+          OpenLine line = new;
+          store.opens = 1;
+          if (open_lines.size() == 16)
+            open_lines.delete(0);
+          line.stream = item.stream;
+          line.addr = item.addr;
+          line.mask = store_mask(item.half, item.byte_en);
+          open_lines.push_back(line);
+        end
+      end else begin
+        state.may_have_open = 1;
+      end
+      if (!pending.exists(key))
+        pending[key] = new;
+      pending[key].stores.push_back(store);
+    end
+  endfunction
+
+  // PACKET CHECK
+  function automatic void check_packet(bit [255:0] beats [4], longint header_cycle, longint beat1_cycle);
+    bit [255:0] header = beats[0];
+    bit [2:0] stream = header[112:110];
+    bit [45:0] addr = header[109:64];
+    bit [63:0] counter = header[191:128];
+    bit [63:0] mask = header[63:0];
+    bit [48:0] key = {stream, addr};
+    bit [511:0] cipher = {beats[2], beats[1]};
+    bit [511:0] plain;
+    bit [511:0] merged = 0;
+    bit [63:0] union_mask = 0;
+    bit [95:0] mac;
+    StreamState state = streams[stream];
+    Epoch epoch;
+    Store stores [$];
+    int taken = 0;
+    int epoch_index;
+    longint lower;
+    longint upper = NEVER;
+    string where = $sformatf("packet stream %0d address %h counter %h mask %h", stream, addr, counter, mask);
+    packets_total++;
+    if (header[127:113] != 0 || header[223:192] != 0 || header[255:248] != 8'h92 || header[247:227] != 0
+        || header[226:224] != stream) begin
+      fail($sformatf("%s: header reserved fields or prefix wrong: %h", where, header));
+      return;
+    end
+    if (beats[3][255:96] != 0)
+      fail($sformatf("%s: MAC beat bytes 12 to 31 not zero", where));
+    if (!pending.exists(key) || pending[key].stores.size() == 0) begin
+      fail($sformatf("%s: no store is waiting for this stream and address", where));
+      return;
+    end
+    stores = pending[key].stores;
+    epoch_index = stores[0].epoch;
+    epoch = state.epochs[epoch_index];
+    plain = cipher ^ line_keystream(epoch.aes, stream, counter);
+    mac = line_mac(epoch.aes, epoch.h, stream, counter, header[127:0], cipher);
+    if (beats[3][95:0] != mac)
+      fail($sformatf("%s: MAC %h, expected %h", where, beats[3][95:0], mac));
+    for (int n = 0; n < 64; n++)
+      if (!mask[n] && plain[8 * n +: 8] != 0) begin
+        fail($sformatf("%s: byte %0d is not written but decrypts to %h", where, n, plain[8 * n +: 8]));
+        break;
+      end
+
+    // Stores consumed: a prefix of this address's stores, from one epoch, matching mask and data
+    if (stores[0].opens == 0)
+      fail($sformatf("%s: store %0d should have merged into a line that has already left", where, stores[0].id));
+    for (int j = 0; j < stores.size(); j++) begin
+      if (stores[j].epoch != epoch_index || (j > 0 && stores[j].opens == 1) || &union_mask)
+        break;
+      for (int b = 0; b < 32; b++)
+        if (stores[j].byte_en[b])
+          merged[8 * (32 * stores[j].half + b) +: 8] = stores[j].data[8 * b +: 8];
+      union_mask |= store_mask(stores[j].half, stores[j].byte_en);
+      if (union_mask == mask && merged == plain) begin
+        if (j + 1 < stores.size() && stores[j + 1].opens == 0 && stores[j + 1].epoch == epoch_index)
+          continue;
+        taken = j + 1;
+        break;
+      end
+    end
+    if (taken == 0) begin
+      union_mask = 0;
+      foreach (stores[j])
+        if (stores[j].epoch == epoch_index)
+          union_mask |= store_mask(stores[j].half, stores[j].byte_en);
+      fail($sformatf("%s: matches no prefix of the %0d waiting stores (first store %0d, all their bytes %h)", where,
+                     stores.size(), stores[0].id, union_mask));
+      return;
+    end
+
+    // Counter order within the stream
+    if (epoch_index < state.packet_epoch)
+      fail($sformatf("%s: a line of an older fence or configuration epoch left after a newer one", where));
+    for (int e = state.packet_epoch + 1; e <= epoch_index; e++)
+      if (state.epochs[e].counter_load)
+        state.next_counter = state.epochs[e].counter;
+    if (epoch_index > state.packet_epoch)
+      state.packet_epoch = epoch_index;
+    if (counter != state.next_counter)
+      fail($sformatf("%s: counter expected %h", where, state.next_counter));
+    state.next_counter = counter + 1;
+
+    // Lines closed by a fence or drain leave before any line opened after it
+    foreach (pending[other])
+      if (other[48:46] == stream && pending[other].stores.size() > 0 && pending[other].stores[0].epoch < epoch_index)
+        fail($sformatf("%s: left ahead of the line at address %h, closed earlier by a fence or drain", where, other[45:0]));
+
+    // Close order over all streams: this line must not have closed before the last store of a line that left earlier
+    lower = stores[taken - 1].cycle;
+    if (&mask) begin
+      upper = lower;
+    end else begin
+      if (taken < stores.size())
+        upper = stores[taken].cycle + ORDER_SLACK;
+      if (epoch_index + 1 < state.epochs.size() && state.epochs[epoch_index + 1].cycle + ORDER_SLACK < upper)
+        upper = state.epochs[epoch_index + 1].cycle + ORDER_SLACK;
+    end
+    if (upper < max_close_bound)
+      fail($sformatf("%s: closed by cycle %0d but left after a line whose last store came at cycle %0d", where, upper,
+                     max_close_bound));
+    if (lower > max_close_bound)
+      max_close_bound = lower;
+
+    begin
+      PacketRecord record = new;
+      record.stream = stream;
+      record.addr = addr;
+      record.counter = counter;
+      record.mask = mask;
+      record.stores = taken;
+      record.first_store_id = stores[0].id;
+      record.header_cycle = header_cycle;
+      record.beat1_cycle = beat1_cycle;
+      record.last_cycle = cycle;
+      packet_log.push_back(record);
+    end
+    state.packets++;
+    for (int j = 0; j < taken; j++)
+      void'(pending[key].stores.pop_front());
+    if (pending[key].stores.size() == 0)
+      pending.delete(key);
+  endfunction
+
+  function automatic int pending_stores();
+    int count = 0;
+    foreach (pending[key])
+      count += pending[key].stores.size();
+    return count;
+  endfunction
+
+  // EAST MONITOR
+  bit [255:0] beats [4];
+  int beat_index = 0;
+  longint header_cycle = 0;
+  longint beat1_cycle = -1;
+  bit east_waiting = 0;
+  bit [257:0] east_held = 0;
+  bit gap_forbidden = 0;
+  longint last_beat_cycle = 0;
+  longint last_activity_cycle = 0;
+  int stall_stream = -1;
+  bit [63:0] stall_counter = 0;
+  int stall_cycles = 45;
+  bit [63:0] current_counter = 0;
+
+  function automatic void packet_abort();
+    beat_index = 0;
+    beat1_cycle = -1;
+    east_waiting = 0;
+    gap_forbidden = 0;
+  endfunction
+
+  function automatic void east_sample();
+    if (in_reset()) begin
+      packet_abort();
+      return;
+    end
+    if (east_waiting && (!east_valid || {east_first, east_last, east_data} != east_held))
+      fail("east beat changed or withdrawn while it waited for east_ready");
+    if (gap_forbidden && !east_valid)
+      fail($sformatf("gap after beat %0d of a packet", beat_index - 1));
+    gap_forbidden = 0;
+    if (east_valid && beat_index == 1 && beat1_cycle < 0)
+      beat1_cycle = cycle - 1;
+    east_waiting = east_valid && !east_ready;
+    east_held = {east_first, east_last, east_data};
+    if (!(east_valid && east_ready))
+      return;
+    last_beat_cycle = cycle;
+    last_activity_cycle = cycle;
+    if (east_first != (beat_index == 0) || east_last != (beat_index == 3))
+      fail($sformatf("beat %0d of a packet has east_first %0b east_last %0b", beat_index, east_first, east_last));
+    beats[beat_index] = east_data;
+    if (beat_index == 0) begin
+      header_cycle = cycle - 1;
+      current_counter = east_data[191:128];
+    end
+    if (beat_index == 1 && stall_stream == int'(beats[0][112:110]) && current_counter == stall_counter) begin
+      east_stall_request = stall_cycles;
+      stall_stream = -1;
+    end
+    gap_forbidden = beat_index < 2;
+    beat_index++;
+    if (beat_index == 4) begin
+      check_packet(beats, header_cycle, beat1_cycle);
+      beat_index = 0;
+      beat1_cycle = -1;
+    end
+  endfunction
+
+  // CLOCK EDGE MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    last_rise = now_ps();
+    if (!rst_n)
+      fall_edges++;
+    else if (rise_edges < 1000)
+      rise_edges++;
+    if (cycle == 2)
+      port_checks_on = 1;
+    if (ports_must_be_low() && cycle > 8 && (west_ready || east_valid))
+      fail($sformatf("west_ready %0b east_valid %0b while the core is in reset (edge %0d after the fall, %0d after the rise)",
+                     west_ready, east_valid, fall_edges, rise_edges));
+    east_sample();
+    if (west_valid && west_ready && west_current != null) begin
+      west_current.accepted = cycle;
+      last_activity_cycle = cycle;
+      if (!in_reset())
+        apply_transfer(west_current);
+      west_current = null;
+    end
+  end
+
+
+  // TEST ACCESS PORT
+  event tap_update;
+  event tap_before_update;
+  longint tap_update_cycle = 0;
+
+  // Update-IR and Update-DR act on the falling edge in the update state, which is the edge that starts the step after it.
+  task automatic tap_step(bit tms, bit tdi, output bit tdo, input bit update = 0, input bit before_update = 0);
+    @(negedge jtag_tck);
+    if (update) begin
+      tap_update_cycle = cycle;
+      ->tap_update;
+    end
+    if (before_update)
+      ->tap_before_update;
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_idle(int steps);
+    bit tdo;
+    repeat (steps)
+      tap_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit tdo;
+    repeat (5)
+      tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle; captured bits come back LSB first.
+  task automatic tap_ir(bit [3:0] code, output bit [3:0] captured);
+    bit tdo;
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1, 0, tdo, 0, 1);
+    tap_step(0, 0, tdo, 1);
+  endtask
+
+  task automatic tap_dr(int length, bit [63:0] data, output bit [63:0] captured);
+    bit tdo;
+    captured = 0;
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1, 0, tdo, 0, 1);
+    tap_step(0, 0, tdo, 1);
+  endtask
+
+  task automatic tap_instruction(bit [3:0] code);
+    bit [3:0] captured;
+    tap_ir(code, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic read_status(output bit [15:0] status);
+    bit [63:0] captured;
+    tap_instruction(IR_STATUS);
+    tap_dr(16, 0, captured);
+    status = captured[15:0];
+  endtask
+
+  task automatic mbist_start(bit [11:0] macros);
+    bit [63:0] captured;
+    tap_instruction(IR_MBIST_START);
+    tap_dr(12, 64'(macros), captured);
+  endtask
+
+  task automatic read_drops(output bit [16:0] value, output longint request_cycle);
+    bit [63:0] captured;
+    tap_instruction(IR_DROPS);
+    request_cycle = tap_update_cycle;
+    tap_idle(10);
+    tap_dr(17, 0, captured);
+    value = captured[16:0];
+  endtask
+
+  function automatic int drops_at(longint at);
+    int count = 0;
+    foreach (drop_cycles[i])
+      if (drop_cycles[i] <= at)
+        count++;
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  // A read overlapping traffic may see any count from shortly before the request to the capture.
+  task automatic check_drops();
+    bit [16:0] value;
+    longint request_cycle;
+    int low;
+    int high;
+    read_drops(value, request_cycle);
+    low = drops_at(request_cycle - 8);
+    high = drops_at(cycle);
+    if (!value[16])
+      fail("DROPS read with its valid bit clear after 10 jtag_tck cycles");
+    else if (value[15:0] < low || value[15:0] > high)
+      fail($sformatf("DROPS reads %0d, expected %0d to %0d", value[15:0], low, high));
+  endtask
+
+  task automatic wait_mbist_done(int limit_cycles, output bit [15:0] status);
+    longint start = cycle;
+    do begin
+      tap_idle(20);
+      read_status(status);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("MBIST still busy after %0d cycles (status %h)", limit_cycles, status));
+        return;
+      end
+    end while (status[1]);
+  endtask
+
+  // RESETS
+  // Reset edges are kept 30 ps away from every clock edge, so the bench and the design never race on which came first.
+  function automatic bit near_edge(longint now_ps);
+    longint phase = now_ps % period_ps;
+    longint tck_phase = (now_ps + 10000 - 3300) % 10000;
+    return phase < 30 || phase > period_ps - 30 || (phase > period_ps - high_ps - 30 && phase < period_ps - high_ps + 30)
+           || tck_phase < 30 || tck_phase > 10000 - 30;
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_edge(now_ps()))
+      #(0.007);
+  endtask
+
+  task automatic pulse_rst(real length_ns);
+    away_from_edges();
+    rst_n = 0;
+    #(length_ns);
+    away_from_edges();
+    release_rst();
+  endtask
+
+  function automatic void release_rst();
+    rst_n = 1;
+    rise_edges = 0;
+    rise_cycle = cycle;
+  endfunction
+
+  task automatic pulse_trst(real length_ns);
+    away_from_edges();
+    jtag_trst_n = 0;
+    #(length_ns);
+    away_from_edges();
+    jtag_trst_n = 1;
+  endtask
+
+  task automatic wait_reset_done();
+    while (in_reset())
+      @(posedge clk);
+  endtask
+
+  // SEQUENCES
+  // Stores wait behind every queued transfer, so a flush fences all streams and waits for the east port to go quiet.
+  task automatic wait_quiet(int quiet_cycles = 300, int limit = 200000);
+    longint start = cycle;
+    west_drain();
+    while (cycle - last_activity_cycle < quiet_cycles || beat_index != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("bridge not quiet after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic flush(bit check = 1);
+    int saved_mode = east_mode;
+    east_mode = 0;
+    for (int s = 0; s < 8; s++)
+      void'(send_config(OP_FENCE, 3'(s)));
+    wait_quiet();
+    east_mode = saved_mode;
+    if (check && pending_stores() != 0) begin
+      foreach (pending[key])
+        fail($sformatf("%0d stores to stream %0d address %h never left (first store %0d)", pending[key].stores.size(), key[48:46],
+                       key[45:0], pending[key].stores[0].id));
+    end
+  endtask
+
+  task automatic setup_streams(bit [7:0] which = 8'hff, bit random_counters = 1);
+    for (int s = 0; s < 8; s++)
+      if (which[s]) begin
+        void'(send_config(OP_ENABLE, 3'(s), 1));
+        send_key(3'(s));
+        if (random_counters)
+          void'(send_config(OP_COUNTER, 3'(s), {192'h0, random64()}));
+      end
+    west_drain();
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    jtag_trst_n = 0;
+    #(100.0);
+    jtag_trst_n = 1;
+    #(7.7);
+    release_rst();
+    wait_reset_done();
+    void'(send_config(OP_TIMEOUT, 0, 0));
+    west_drain();
+  endtask
+
+  // RANDOM TRAFFIC
+  bit traffic_on = 0;
+  int traffic_config_percent = 3;
+  int traffic_timeout_percent = 0;
+  int traffic_gap_percent = 20;
+  int traffic_stream_mask = 8'hff;
+  bit [45:0] address_pool [8][6];
+
+  function automatic void refresh_addresses();
+    foreach (address_pool[s, i])
+      address_pool[s][i] = 46'(random64());
+  endfunction
+
+  function automatic bit [31:0] random_byte_en();
+    case (below(10))
+      0, 1, 2, 3: return 32'hffff_ffff;
+      4: return 32'(random64()) & 32'(random64());
+      5: return 32'h0000_00ff << (8 * below(4));
+      6: return chance(30) ? 32'h0 : 32'h1 << below(32);
+      default: return 32'(random64());
+    endcase
+  endfunction
+
+  function automatic void random_transfer();
+    bit [2:0] stream = 3'(below(8));
+    int gap = chance(traffic_gap_percent) ? below(6) : 0;
+    while (!traffic_stream_mask[stream])
+      stream = 3'(below(8));
+    if (chance(traffic_config_percent)) begin
+      case (below(12))
+        0, 1: send_key(stream);
+        2: void'(send_config(OP_ENABLE, stream, {255'h0, chance(70) ? 1'b1 : 1'b0}, gap));
+        3: void'(send_config(OP_COUNTER, stream, {192'h0, random64()}, gap));
+        4, 5, 6: void'(send_config(OP_FENCE, stream, 0, gap));
+        7: if (chance(traffic_timeout_percent))
+             void'(send_config(OP_TIMEOUT, stream, {240'h0, chance(20) ? 16'h0 : 16'(20 + below(300))}, gap));
+        8: void'(send_config(4'(chance(50) ? 0 : 6 + below(10)), stream, random256(), gap));
+        default: void'(send_config(OP_FENCE, stream, 0, gap));
+      endcase
+    end else begin
+      bit [45:0] addr = chance(90) ? address_pool[stream][below(6)] : 46'(random64());
+      if (chance(35)) begin
+        send_line(stream, addr, gap);
+      end else begin
+        void'(send_store(stream, addr, 1'(below(2)), random256(), random_byte_en(), gap));
+      end
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (traffic_on && west_queue.size() < 4)
+        random_transfer();
+    end
+  end
+
+  task automatic random_traffic(int cycles);
+    traffic_on = 1;
+    repeat (cycles)
+      @(posedge clk);
+    traffic_on = 0;
+  endtask
+
+  // Keeps a random run safe: every stream enabled and keyed again after anything that unkeys them.
+  task automatic rekey_all();
+    for (int s = 0; s < 8; s++) begin
+      void'(send_config(OP_ENABLE, 3'(s), 1));
+      send_key(3'(s));
+    end
+    west_drain();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic test_workload();
+    int lines = 400;
+    int warm = 24;
+    longint first;
+    longint last;
+    int base;
+    real line_cycles;
+    setup_streams();
+    base = packet_log.size();
+    for (int i = 0; i < lines; i++)
+      send_line(3'(below(8)), 46'(random64()));
+    wait_quiet();
+    if (packet_log.size() - base != lines) begin
+      fail($sformatf("workload sent %0d lines, %0d packets left", lines, packet_log.size() - base));
+      return;
+    end
+    first = packet_log[base + warm].header_cycle;
+    last = packet_log[base + lines - 1].header_cycle;
+    line_cycles = real'(last - first) / real'(lines - 1 - warm);
+    $display("FIGURE line_cycles %.2f", line_cycles);
+    $display("FIGURE lanes %0d", ide_bridge_pkg::LANES);
+    if (line_cycles > 70.0 / ide_bridge_pkg::LANES)
+      fail($sformatf("sustained rate %.2f cycles a line, above 70 / LANES", line_cycles));
+    flush();
+  endtask
+
+  // RUN: LATENCY
+  // Each line opens with its first half g cycles after the previous packet's last beat and closes with its second half.
+  task automatic test_latency();
+    int worst = 0;
+    setup_streams();
+    wait_quiet(40);
+    for (int round = 0; round < 2; round++)
+      for (int gap = 0; gap <= 30; gap++) begin
+        bit [2:0] stream = (round == 0) ? 3'(gap % 8) : 3'd5;
+        bit [45:0] addr = 46'(random64());
+        WestItem opening = store_item(stream, addr, 0, random256(), 32'hffff_ffff);
+        WestItem closing = store_item(stream, addr, 1, random256(), 32'hffff_ffff);
+        int latency;
+        int base = packet_log.size();
+        opening.after_packets = packets_total;
+        opening.after_beat = gap;
+        west_queue.push_back(opening);
+        west_queue.push_back(closing);
+        while (closing.accepted < 0 || (packet_log.size() == base && cycle - closing.accepted < 200))
+          @(posedge clk);
+        #(0.01);
+        if (packet_log.size() != base + 1) begin
+          fail($sformatf("latency line %0d: %0d packets", gap, packet_log.size() - base));
+          continue;
+        end
+        latency = int'(packet_log[base].beat1_cycle - closing.accepted);
+        if (latency > worst)
+          worst = latency;
+        if (latency > 40)
+          fail($sformatf("latency %0d cycles for a line sent %0d cycles after the last beat", latency, gap));
+      end
+    $display("FIGURE latency_cycles %0d", worst);
+    flush();
+  endtask
+
+  // RUN: ONE STREAM
+  task automatic test_one_stream();
+    int lines = 200;
+    int base;
+    real line_cycles;
+    bit [63:0] start_counter;
+    setup_streams(8'h10);
+    base = packet_log.size();
+    for (int i = 0; i < lines; i++)
+      send_line(3'd4, 46'(random64()));
+    wait_quiet();
+    if (packet_log.size() - base != lines) begin
+      fail($sformatf("one_stream sent %0d lines, %0d packets left", lines, packet_log.size() - base));
+    end else begin
+      line_cycles = real'(packet_log[base + lines - 1].header_cycle - packet_log[base + 8].header_cycle) / real'(lines - 9);
+      $display("one_stream: %.2f cycles a line over %0d lines", line_cycles, lines - 9);
+      if (line_cycles > 70.0 / ide_bridge_pkg::LANES)
+        fail($sformatf("one stream runs at %.2f cycles a line, above 70 / LANES", line_cycles));
+    end
+
+    // East stall with line c+1's last ciphertext beat in the port register
+    for (int variant = 0; variant < 3; variant++) begin
+      start_counter = streams[4].next_counter;
+      stall_stream = 4;
+      stall_counter = start_counter + 1;
+      stall_cycles = 40 + 5 * variant;
+      base = packet_log.size();
+      for (int i = 0; i < 4; i++)
+        send_line(3'd4, 46'(random64()));
+      wait_quiet();
+      if (stall_stream != -1)
+        fail("the east stall of the one_stream case never started");
+      if (packet_log.size() - base != 4)
+        fail($sformatf("east stall case: %0d packets, expected 4", packet_log.size() - base));
+    end
+    stall_stream = -1;
+    flush();
+  endtask
+
+  // RUN: MERGE
+  task automatic test_merge();
+    int base;
+    bit [45:0] addrs [20];
+    WestItem item;
+    setup_streams();
+
+    // Partial lines merged over several stores
+    for (int i = 0; i < 40; i++) begin
+      bit [2:0] stream = 3'(below(8));
+      bit [45:0] addr = 46'(random64());
+      repeat (1 + below(5))
+        void'(send_store(stream, addr, 1'(below(2)), random256(), random_byte_en(), below(3)));
+    end
+    flush();
+
+    // Two halves in consecutive cycles make one packet
+    for (int i = 0; i < 16; i++) begin
+      base = packet_log.size();
+      send_line(3'(i % 8), 46'(random64()));
+      wait_quiet(50);
+      if (packet_log.size() != base + 1 || packet_log[$].stores != 2 || !(&packet_log[$].mask))
+        fail("two halves in consecutive cycles did not leave as one full packet");
+    end
+
+    // Capacity: the seventeenth open line closes the oldest
+    foreach (addrs[i])
+      addrs[i] = 46'(random64());
+    base = packet_log.size();
+    for (int i = 0; i < 16; i++)
+      void'(send_store(3'(i % 8), addrs[i], 0, random256(), 32'h0000_ffff));
+    wait_quiet(100);
+    if (packet_log.size() != base)
+      fail($sformatf("%0d packets left with 16 lines open and no timeout", packet_log.size() - base));
+    void'(send_store(3'd1, addrs[16], 1, random256(), 32'hff00_0000));
+    wait_quiet(100);
+    if (packet_log.size() != base + 1 || packet_log[$].addr != addrs[0])
+      fail("a seventeenth open line did not close exactly the oldest line");
+    void'(send_store(3'd2, addrs[17], 1, random256(), 32'h00ff_0000));
+    void'(send_store(3'd0, addrs[0], 1, random256(), 32'h0000_00ff));
+    wait_quiet(100);
+    if (packet_log.size() != base + 3 || packet_log[base + 1].addr != addrs[1] || packet_log[base + 2].addr != addrs[2])
+      fail("capacity closes did not take the oldest lines in order");
+    flush();
+
+    // Stores with no byte enabled
+    base = packet_log.size();
+    void'(send_store(3'd2, addrs[18], 0, random256(), 32'h0));
+    void'(send_store(3'd2, addrs[19], 0, random256(), 32'h0000_000f));
+    void'(send_store(3'd2, addrs[19], 1, random256(), 32'h0));
+    void'(send_store(3'd2, addrs[19], 0, random256(), 32'h0));
+    flush();
+    if (packet_log.size() != base + 1 || packet_log[$].mask != 64'hf)
+      fail("stores with no byte enabled changed a line or opened one");
+
+    // Timeout close, and stores that meet the timeout
+    for (int t = 0; t < 3; t++) begin
+      int timeout = 40 + 37 * t;
+      longint opened;
+      void'(send_config(OP_TIMEOUT, 0, {240'h0, 16'(timeout)}));
+      west_drain();
+      base = packet_log.size();
+      item = send_store(3'(t), 46'(random64()), 1, random256(), 32'h0f0f_0f0f);
+      wait_quiet(timeout + 100);
+      opened = item.accepted;
+      if (packet_log.size() != base + 1)
+        fail($sformatf("timeout %0d: %0d packets", timeout, packet_log.size() - base));
+      else if (packet_log[base].header_cycle - opened < timeout || packet_log[base].header_cycle - opened > timeout + 60)
+        fail($sformatf("timeout %0d: line opened at %0d left at %0d", timeout, opened, packet_log[base].header_cycle));
+      begin
+        bit [45:0] addr = 46'(random64());
+        for (int i = 0; i < 8; i++)
+          void'(send_store(3'(t), addr, 1'(i % 2), random256(), random_byte_en(), timeout - 12 + below(24)));
+      end
+      wait_quiet(timeout + 100);
+    end
+    void'(send_config(OP_TIMEOUT, 0, 0));
+    flush();
+
+    // Slot reuse: every slot holds a full stream 3 line, then a short stream 0 line closes on timeout
+    for (int i = 0; i < 72; i++)
+      send_line(3'd3, 46'(random64()));
+    wait_quiet();
+    void'(send_config(OP_TIMEOUT, 0, {240'h0, 16'd60}));
+    for (int i = 0; i < 6; i++)
+      void'(send_store(3'(i % 2 ? 0 : 6), 46'(random64()), 1'(i / 2), random256(), 32'h1 << below(32), i));
+    wait_quiet(200);
+    for (int i = packet_log.size() - 6; i < packet_log.size(); i++)
+      if ($countones(packet_log[i].mask) != 1)
+        fail("a short line after slot reuse left with more than its own byte");
+    void'(send_config(OP_TIMEOUT, 0, 0));
+    flush();
+  endtask
+
+  // RUN: FENCE
+  task automatic test_fence();
+    bit [45:0] addrs [16];
+    int base;
+    setup_streams();
+    for (int round = 0; round < 3; round++) begin
+      bit [2:0] stream = 3'(2 * round + 1);
+      foreach (addrs[i])
+        addrs[i] = 46'(random64());
+      for (int i = 0; i < 16; i++)
+        void'(send_store(stream, addrs[i], 0, random256(), 32'h00ff_ff00));
+      void'(send_config(OP_FENCE, stream));
+      for (int i = 0; i < 16; i++)
+        void'(send_store(stream, addrs[i], round == 1 ? 1'b1 : 1'b0, random256(),
+                         round == 1 ? 32'hffff_ffff : 32'h0000_00ff));
+      base = packet_log.size();
+      wait_quiet();
+      if (packet_log.size() - base != 16)
+        fail($sformatf("fence with 16 open lines: %0d packets, expected 16", packet_log.size() - base));
+      void'(send_config(OP_FENCE, stream));
+      wait_quiet();
+      if (packet_log.size() - base != 32)
+        fail($sformatf("stores after a fence: %0d packets in all, expected 32", packet_log.size() - base));
+    end
+
+    // Eight partial lines, the youngest at X; a fence; then two stores fill a new line at X
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+      bit [45:0] x;
+      int old_index = -1;
+      int new_index = -1;
+      foreach (addrs[i])
+        addrs[i] = 46'(random64());
+      x = addrs[7];
+      base = packet_log.size();
+      for (int i = 0; i < 8; i++)
+        void'(send_store(0, addrs[i], 1'(i % 2), random256(), 32'h3c3c_3c3c));
+      void'(send_config(OP_FENCE, 0, 0, repeat_count));
+      void'(send_store(0, x, 0, random256(), 32'hffff_ffff));
+      void'(send_store(0, x, 1, random256(), 32'hffff_ffff));
+      wait_quiet();
+      for (int i = base; i < packet_log.size(); i++)
+        if (packet_log[i].addr == x) begin
+          if (old_index < 0)
+            old_index = i;
+          else
+            new_index = i;
+        end
+      if (old_index < 0 || new_index < 0 || !(&packet_log[new_index].mask)
+          || packet_log[new_index].counter != packet_log[old_index].counter + 1 || packet_log.size() - base != 9)
+        fail("the fenced line at X and the new full line at X did not leave in order with consecutive counters");
+    end
+    flush();
+  endtask
+
+  // RUN: CONFIG
+  task automatic test_config();
+    int base;
+    bit [16:0] value;
+    longint request_cycle;
+    setup_streams(8'hff);
+
+    // A key change in each cycle of a stream's last jobs
+    for (int delay = 0; delay < 48; delay++)
+      for (int lines = 1; lines <= 2; lines++) begin
+        bit [2:0] stream = 3'(delay % 8);
+        base = packet_log.size();
+        repeat (lines)
+          send_line(stream, 46'(random64()));
+        void'(send_config(4'h0, stream, 0, delay));
+        send_key(stream);
+        send_line(stream, 46'(random64()));
+        if (delay % 3 == 0)
+          send_line(3'(stream + 1), 46'(random64()));
+        wait_quiet(60);
+        if (packet_log.size() - base != lines + 1 + (delay % 3 == 0 ? 1 : 0))
+          fail($sformatf("key change %0d cycles after the close: %0d packets", delay, packet_log.size() - base));
+      end
+
+    // Back-to-back key packets
+    for (int i = 0; i < 4; i++) begin
+      send_line(3'd6, 46'(random64()));
+      send_key(3'd6);
+      send_key(3'd6);
+      if (i % 2)
+        send_key(3'd7);
+      void'(send_store(3'd6, 46'(random64()), 0, random256(), 32'h00ff_00ff));
+      void'(send_store(3'd7, 46'(random64()), 1, random256(), 32'hffff_0000));
+    end
+    flush();
+
+    // Case 1: a store to idle stream 3 in the transfer right after its key packet
+    for (int i = 0; i < 4; i++) begin
+      base = packet_log.size();
+      send_key(3'd3);
+      void'(send_store(3'd3, 46'(random64()), 1'(i % 2), random256(), 32'hffff_ffff));
+      flush();
+      if (packet_log.size() - base != 1)
+        fail("the store right after a key packet was not sent");
+    end
+
+    // Disable with lines open and queued, then stores to the disabled stream are dropped
+    for (int i = 0; i < 6; i++)
+      send_line(3'd5, 46'(random64()));
+    for (int i = 0; i < 5; i++)
+      void'(send_store(3'd5, 46'(random64()), 0, random256(), 32'h0000_ffff));
+    void'(send_config(OP_ENABLE, 3'd5, 0));
+    for (int i = 0; i < 3; i++)
+      void'(send_store(3'd5, 46'(random64()), 0, random256(), 32'hffff_ffff));
+    void'(send_config(OP_ENABLE, 3'd5, 1));
+    void'(send_store(3'd5, 46'(random64()), 0, random256(), 32'hffff_ffff));
+    flush();
+
+    // Counter load and wrap
+    void'(send_config(OP_COUNTER, 3'd1, {192'h0, 64'hffff_ffff_ffff_fffe}));
+    base = packet_log.size();
+    for (int i = 0; i < 3; i++)
+      send_line(3'd1, 46'(random64()));
+    wait_quiet();
+    if (packet_log.size() - base != 3 || packet_log[base].counter != 64'hffff_ffff_ffff_fffe
+        || packet_log[base + 2].counter != 64'h0)
+      fail("counter load and wrap gave the wrong counters");
+    void'(send_config(OP_COUNTER, 3'd1, {192'h0, 64'h0000_0001_0000_0000}));
+    send_line(3'd1, 46'(random64()));
+    flush();
+
+    // Writes to disabled and to unkeyed streams
+    void'(send_config(OP_ENABLE, 3'd2, 0));
+    for (int i = 0; i < 5; i++)
+      void'(send_store(3'd2, 46'(random64()), 1'(i % 2), random256(), 32'hffff_ffff));
+    wait_quiet(60);
+    check_drops();
+
+    // Reset, write to stream 2, then key it
+    pulse_rst(RST_MIN_NS + 13.1);
+    wait_reset_done();
+    void'(send_config(OP_TIMEOUT, 0, 0));
+    void'(send_config(OP_ENABLE, 3'd2, 1));
+    void'(send_store(3'd2, 46'h123, 0, random256(), 32'hffff_ffff));
+    send_key(3'd2);
+    base = packet_log.size();
+    void'(send_store(3'd2, 46'h123, 1, random256(), 32'hffff_ffff));
+    void'(send_store(3'd2, 46'h456, 1, random256(), 32'hffff_ffff));
+    void'(send_store(3'd2, 46'h456, 0, random256(), 32'hffff_ffff));
+    flush();
+    if (packet_log.size() - base != 2 || packet_log[base + 1].addr != 46'h123
+        || packet_log[base + 1].mask != 64'hffff_ffff_0000_0000)
+      fail("after reset a store to unkeyed stream 2 was not dropped, or the keyed store was not sent");
+    read_drops(value, request_cycle);
+    if (value != {1'b1, 16'd1})
+      fail($sformatf("DROPS after reset reads %h, expected valid and 1", value));
+
+    // Enabled but unkeyed, and neither
+    void'(send_config(OP_ENABLE, 3'd4, 1));
+    for (int i = 0; i < 6; i++)
+      void'(send_store(3'(4 + i % 4), 46'(random64()), 0, random256(), 32'h0f));
+    wait_quiet(60);
+    check_drops();
+    flush();
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic test_backpressure();
+    setup_streams();
+    refresh_addresses();
+    east_mode = 1;
+    east_ready_percent = 50;
+    random_traffic(6000);
+    east_ready_percent = 85;
+    random_traffic(4000);
+    east_mode = 2;
+    random_traffic(12000);
+    flush();
+    east_mode = 0;
+  endtask
+
+  // RUN: RESET
+  // Traffic runs through each reset. For rst_n the transfer offered during the reset is swapped for a TIMEOUT packet, which
+  // must be taken within a few cycles of the fifth edge after release, the first at which the port may take it.
+  task automatic reset_during_traffic(bit core, bit tap, real offset_ns);
+    bit [63:0] captured;
+    WestItem first_after = config_item(OP_TIMEOUT, 0, 0);
+    random_traffic(100 + below(400));
+    traffic_on = 1;
+    #(offset_ns);
+    fork
+      if (core)
+        pulse_rst(RST_MIN_NS + below(40));
+      if (tap)
+        pulse_trst(TRST_MIN_NS + below(20));
+      if (core) begin
+        repeat (2)
+          @(posedge clk);
+        @(negedge clk);
+        traffic_on = 0;
+        west_queue.delete();
+        west_current = first_after;
+      end
+    join
+    traffic_on = 0;
+    if (tap) begin
+      // The first jtag_tck cycle after jtag_trst_n: IDCODE straight from Test-Logic-Reset
+      bit tdo;
+      tap_step(0, 0, tdo);
+      tap_dr(32, 0, captured);
+      if (captured[31:0] != IDCODE)
+        fail($sformatf("IDCODE after jtag_trst_n reads %h", captured[31:0]));
+    end
+    if (core) begin
+      wait_reset_done();
+      repeat (2)
+        @(posedge clk);
+      repeat (3)
+        @(posedge clk);
+      if (first_after.accepted < rise_cycle + 5 || first_after.accepted > rise_cycle + 8)
+        fail($sformatf("access offered through rst_n taken at cycle %0d, rst_n rose after cycle %0d", first_after.accepted,
+                       rise_cycle));
+      rekey_all_after_reset();
+    end
+    random_traffic(200 + below(300));
+  endtask
+
+  task automatic rekey_all_after_reset();
+    void'(send_config(OP_TIMEOUT, 0, {240'h0, chance(50) ? 16'd0 : 16'(30 + below(200))}));
+    rekey_all();
+  endtask
+
+  // A TAP-to-core transfer (MBIST start or DROPS request) with rst_n, jtag_trst_n or both asserted at a given clk cycle
+  // after its update, or early, one jtag_tck cycle before it.
+  task automatic reset_in_crossing(bit drops_read, bit core, bit tap, int offset_cycles, bit early = 0);
+    bit [15:0] status;
+    bit [16:0] value;
+    longint request_cycle;
+    bit [63:0] captured;
+    int before_count;
+    random_traffic(100 + below(200));
+    west_drain();
+    if (!core && !drops_read)
+      flush();
+    before_count = drops;
+    fork
+      begin
+        if (drops_read)
+          tap_instruction(IR_DROPS);
+        else
+          mbist_start(12'h001);
+        if (!drops_read && !core)
+          model_mbist();
+      end
+      begin
+        if (!drops_read)
+          @(tap_update);
+        if (early)
+          @(tap_before_update);
+        else
+          @(tap_update);
+        repeat (offset_cycles)
+          @(posedge clk);
+        #(0.2);
+        fork
+          if (core)
+            pulse_rst(RST_MIN_NS);
+          if (tap)
+            pulse_trst(TRST_MIN_NS);
+        join
+      end
+    join
+    wait_reset_done();
+    repeat (100)
+      @(posedge clk);
+    if (tap)
+      tap_reset_by_tms();
+
+    // A held DROPS copy is the count from before the reset, or zero
+    if (drops_read && !tap) begin
+      tap_dr(17, 0, captured);
+      if (captured[16] && captured[15:0] != before_count && captured[15:0] != 0)
+        fail($sformatf("DROPS copy across a reset reads %0d, expected %0d or 0", captured[15:0], before_count));
+    end
+
+    // A started run ends, a pending one is gone, and the TAP reports no finished run
+    if (!drops_read) begin
+      void'(send_config(4'h0, 0));
+      west_drain();
+      read_status(status);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("MBIST status %h after a reset in its crossing: busy or done", status));
+    end
+    read_drops(value, request_cycle);
+    if (!value[16] || value[15:0] != drops)
+      fail($sformatf("DROPS after a reset in a crossing reads %h, expected valid and %0d", value, drops));
+    if (core)
+      rekey_all_after_reset();
+    else if (!drops_read)
+      rekey_all();
+  endtask
+
+  task automatic test_reset();
+    bit [15:0] status;
+    setup_streams();
+    refresh_addresses();
+    east_mode = 1;
+    traffic_timeout_percent = 50;
+
+    // Each reset alone and together, at random points in traffic
+    for (int i = 0; i < 6; i++) begin
+      reset_during_traffic(1, 0, below(1000) / 97.0);
+      reset_during_traffic(0, 1, below(1000) / 97.0);
+    end
+    reset_during_traffic(1, 1, 0.37);
+    flush();
+
+    // An MBIST run stopped by rst_n
+    mbist_start(12'hfff);
+    repeat (300)
+      @(posedge clk);
+    pulse_rst(RST_MIN_NS);
+    wait_reset_done();
+    repeat (100)
+      @(posedge clk);
+    read_status(status);
+    if (status[2:0] != 3'b100)
+      fail($sformatf("MBIST stopped by rst_n: status %h, expected aborted, not busy, not done", status));
+    rekey_all_after_reset();
+
+    // An MBIST run through jtag_trst_n: it finishes, its results are gone, and the streams are unkeyed
+    flush();
+    mbist_start(12'h003);
+    model_mbist();
+    repeat (100)
+      @(posedge clk);
+    pulse_trst(TRST_MIN_NS);
+    void'(send_config(4'h0, 0));
+    west_drain();
+    read_status(status);
+    if (status[2:0] != 3'b000)
+      fail($sformatf("MBIST run across jtag_trst_n: status %h, expected clear", status));
+    void'(send_store(3'd1, 46'(random64()), 0, random256(), 32'hffff_ffff));
+    wait_quiet(60);
+    check_drops();
+    rekey_all();
+
+    // Each cycle of the crossings, with each reset and both
+    east_mode = 0;
+    traffic_timeout_percent = 0;
+    for (int offset = 0; offset <= 10; offset++) begin
+      reset_in_crossing(0, 1, 0, offset);
+      reset_in_crossing(1, 1, 0, offset);
+      reset_in_crossing(0, 0, 1, offset);
+      reset_in_crossing(1, 0, 1, offset);
+      if (offset % 3 == 0) begin
+        reset_in_crossing(0, 1, 1, offset);
+        reset_in_crossing(1, 1, 1, offset);
+      end
+    end
+    for (int offset = 0; offset <= 20; offset += 5) begin
+      reset_in_crossing(0, 1, 0, offset, 1);
+      reset_in_crossing(1, 1, 0, offset, 1);
+      reset_in_crossing(0, 0, 1, offset, 1);
+      reset_in_crossing(1, 0, 1, offset, 1);
+    end
+    for (int offset = 40; offset <= 200; offset += 40) begin
+      reset_in_crossing(1, 1, 0, offset);
+      reset_in_crossing(1, 0, 1, offset);
+    end
+    flush();
+  endtask
+
+  // RUN: MBIST
+  task automatic test_mbist();
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    bit [15:0] status;
+    bit [2:0] stream;
+    int base;
+    WestItem late;
+    setup_streams();
+
+    // IDCODE after reset, BYPASS and an unused code
+    tap_reset_by_tms();
+    tap_dr(32, 0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE reads %h after reset", captured[31:0]));
+    tap_instruction(IR_IDCODE);
+    tap_dr(32, 64'hffff_ffff, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE reads %h", captured[31:0]));
+    for (int i = 0; i < 3; i++) begin
+      bit [3:0] code = (i == 0) ? IR_BYPASS : (i == 1) ? 4'b0110 : 4'b1010;
+      bit [63:0] pattern = random64();
+      tap_instruction(code);
+      tap_dr(33, pattern, captured);
+      if (captured[0] != 0 || captured[32:1] != pattern[31:0])
+        fail($sformatf("instruction %b does not act as BYPASS: sent %h, got %h", code, pattern[31:0], captured[32:0]));
+    end
+
+    // A full run with the bridge idle
+    flush();
+    mbist_start(12'hfff);
+    model_mbist();
+    wait_mbist_done(400000, status);
+    if (status != 16'h0001)
+      fail($sformatf("idle MBIST run: status %h, expected done and no fail", status));
+    stream = 3'(below(8));
+    void'(send_store(stream, 46'(random64()), 0, random256(), 32'hffff_ffff));
+    wait_quiet(60);
+    check_drops();
+    if (drops != 1)
+      fail("the model did not count the store after the run as dropped");
+    rekey_all();
+    void'(send_store(stream, 46'(random64()), 0, random256(), 32'hffff_ffff));
+    flush();
+
+    // A run started in mid-traffic: the bridge drains, then the old keys are gone
+    refresh_addresses();
+    east_mode = 1;
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(1500);
+      west_drain();
+      base = pending_stores();
+      mbist_start(round == 0 ? 12'h801 : 12'hfff);
+      model_mbist();
+      repeat (200)
+        @(posedge clk);
+      stream = 3'(below(8));
+      late = send_store(stream, 46'(random64()), 1, random256(), 32'hffff_ffff);
+      wait_mbist_done(400000, status);
+      if (status != 16'h0001)
+        fail($sformatf("MBIST in mid-traffic: status %h, expected done and no fail", status));
+      wait_quiet();
+      if (pending_stores() != 0)
+        fail($sformatf("%0d stores from before the MBIST run never left", pending_stores()));
+      check_drops();
+      rekey_all();
+    end
+    east_mode = 0;
+    flush();
+  endtask
+
+  // RUN: RANDOM
+  task automatic test_random();
+    bit [15:0] status;
+    setup_streams();
+    refresh_addresses();
+    traffic_config_percent = 4;
+    traffic_timeout_percent = 40;
+    for (int phase = 0; phase < 8; phase++) begin
+      east_mode = below(3);
+      east_ready_percent = 30 + below(70);
+      if (chance(30))
+        refresh_addresses();
+      fork
+        random_traffic(3000);
+        if (phase % 2)
+          check_drops();
+      join
+      case (phase)
+        2: begin
+          pulse_rst(RST_MIN_NS + below(30));
+          wait_reset_done();
+          rekey_all_after_reset();
+        end
+        4: begin
+          west_drain();
+          mbist_start(12'(random64()));
+          model_mbist();
+          wait_mbist_done(400000, status);
+          rekey_all();
+        end
+        5: begin
+          fork
+            random_traffic(500);
+            begin
+              repeat (below(300))
+                @(posedge clk);
+              pulse_trst(TRST_MIN_NS);
+            end
+          join
+        end
+        default: ;
+      endcase
+      rekey_all();
+    end
+    flush();
+    east_mode = 0;
+  endtask
+
+  // MAIN
+  initial begin
+    bit [16:0] value;
+    longint request_cycle;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+    foreach (test_name[i])
+      random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
+    if (random_state == 0)
+      random_state = 1;
+    model_reset();
+    resets = 0;
+    refresh_addresses();
+
+    if (self_test() != 0)
+      fail("reference model failed its self-test");
+    else
+      $display("model self-test passed");
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "one_stream": test_one_stream();
+      "merge": test_merge();
+      "fence": test_fence();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "mbist": test_mbist();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Closing checks: nothing left behind, and the drop counter agrees
+    flush();
+    read_drops(value, request_cycle);
+    if (!value[16] || value[15:0] != drops)
+      fail($sformatf("DROPS reads %h at the end, expected valid and %0d", value, drops));
+    $display("%s: %0d transfers, %0d stores, %0d packets, %0d drops, %0d resets, %0d cycles", test_name, transfers_total,
+             stores_total, packets_total, drops, resets, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(4_000_000.0);
+    $display("BENCH FAIL: watchdog, the run did not finish in 4 ms of simulated time");
+    $finish;
+  end
+
+endmodule
