@@ -1191,26 +1191,37 @@ module ide_bridge_tb;
     if (packet_log.size() != base + 1 || packet_log[$].mask != 64'hf)
       fail("stores with no byte enabled changed a line or opened one");
 
-    // Timeout close, and stores that meet the timeout
-    for (int t = 0; t < 3; t++) begin
-      int timeout = 40 + 37 * t;
-      longint opened;
-      void'(send_config(OP_TIMEOUT, 0, {240'h0, 16'(timeout)}));
-      west_drain();
+    // Timeout close, timed against the close of a full line, and stores that meet the timeout
+    begin
+      WestItem closing;
+      int full_latency;
       base = packet_log.size();
-      item = send_store(3'(t), 46'(random64()), 1, random256(), 32'h0f0f_0f0f);
-      wait_quiet(timeout + 100);
-      opened = item.accepted;
-      if (packet_log.size() != base + 1)
-        fail($sformatf("timeout %0d: %0d packets", timeout, packet_log.size() - base));
-      else if (packet_log[base].header_cycle - opened < timeout || packet_log[base].header_cycle - opened > timeout + 60)
-        fail($sformatf("timeout %0d: line opened at %0d left at %0d", timeout, opened, packet_log[base].header_cycle));
-      begin
-        bit [45:0] addr = 46'(random64());
-        for (int i = 0; i < 8; i++)
-          void'(send_store(3'(t), addr, 1'(i % 2), random256(), random_byte_en(), timeout - 12 + below(24)));
+      send_line(3'd4, 46'(random64()));
+      closing = west_queue[$];
+      wait_quiet(60);
+      full_latency = int'(packet_log[base].header_cycle - closing.accepted);
+      for (int t = 0; t < 4; t++) begin
+        int timeout = (t == 0) ? 1 : (t == 1) ? 6 : 40 + 74 * (t - 2);
+        int waited;
+        void'(send_config(OP_TIMEOUT, 0, {240'h0, 16'(timeout)}));
+        west_drain();
+        base = packet_log.size();
+        item = send_store(3'(t), 46'(random64()), 1, random256(), 32'h0f0f_0f0f);
+        wait_quiet(timeout + 100);
+        if (packet_log.size() != base + 1) begin
+          fail($sformatf("timeout %0d: %0d packets", timeout, packet_log.size() - base));
+        end else begin
+          waited = int'(packet_log[base].header_cycle - item.accepted) - full_latency;
+          if (waited < timeout - 1 || waited > timeout + 22)
+            fail($sformatf("timeout %0d: line closed %0d cycles after it opened", timeout, waited));
+        end
+        begin
+          bit [45:0] addr = 46'(random64());
+          for (int i = 0; i < 8; i++)
+            void'(send_store(3'(t), addr, 1'(i % 2), random256(), random_byte_en(), timeout - 12 + below(24)));
+        end
+        wait_quiet(timeout + 100);
       end
-      wait_quiet(timeout + 100);
     end
     void'(send_config(OP_TIMEOUT, 0, 0));
     flush();
@@ -1373,10 +1384,13 @@ module ide_bridge_tb;
     void'(send_store(3'd2, 46'h123, 1, random256(), 32'hffff_ffff));
     void'(send_store(3'd2, 46'h456, 1, random256(), 32'hffff_ffff));
     void'(send_store(3'd2, 46'h456, 0, random256(), 32'hffff_ffff));
+    void'(send_config(OP_ENABLE, 3'd3, 1));
+    send_key(3'd3);
+    void'(send_store(3'd3, 46'h789, 1, random256(), 32'h0000_ffff));
     flush();
-    if (packet_log.size() - base != 2 || packet_log[base + 1].addr != 46'h123
+    if (packet_log.size() - base != 3 || packet_log[base + 1].addr != 46'h123
         || packet_log[base + 1].mask != 64'hffff_ffff_0000_0000)
-      fail("after reset a store to unkeyed stream 2 was not dropped, or the keyed store was not sent");
+      fail("after reset a store to unkeyed stream 2 was not dropped, or a store right after a key packet was not sent");
     read_drops(value, request_cycle);
     if (value != {1'b1, 16'd1})
       fail($sformatf("DROPS after reset reads %h, expected valid and 1", value));
