@@ -152,7 +152,6 @@ module ide_bridge_tb;
   int rise_edges = 1000;
   int resets = 0;
   longint rise_cycle = 0;
-  longint first_free_cycle = 0;   // first edge at which a transfer counts again
 
   always @(negedge rst_n) begin
     fall_edges = 0;
@@ -300,7 +299,7 @@ module ide_bridge_tb;
 
   // REFERENCE STATE
   class Epoch;
-    longint cycle;
+    longint started;
     bit keyed;
     Aes256 aes;
     block_t h;
@@ -315,7 +314,6 @@ module ide_bridge_tb;
     int packet_epoch;
     bit [63:0] next_counter;
     bit may_have_open;
-    int packets;
   endclass
 
   class Store;
@@ -326,7 +324,7 @@ module ide_bridge_tb;
     bit [255:0] data;
     bit [31:0] byte_en;
     int epoch;
-    longint cycle;
+    longint taken;
     int opens;                // 1 opens a line, 0 merges into an open one, -1 either
   endclass
 
@@ -360,18 +358,18 @@ module ide_bridge_tb;
   int timeout_cycles = 256;
   int drops = 0;
   longint drop_cycles [$];    // cycle of each counted drop since the last reset
-  longint last_reset_cycle = 0;
   longint max_close_bound = 0;
   int packets_total = 0;
   int stores_total = 0;
   int transfers_total = 0;
+  int stores_since_config = 0;
 
   function automatic void new_epoch(bit [2:0] stream, bit key_load, bit [255:0] key, bit counter_load, bit [63:0] counter,
                                     bit unkey = 0);
     StreamState state = streams[stream];
     Epoch last = state.epochs[$];
     Epoch next = new;
-    next.cycle = cycle;
+    next.started = cycle;
     next.keyed = last.keyed;
     next.aes = last.aes;
     next.h = last.h;
@@ -410,12 +408,11 @@ module ide_bridge_tb;
     timeout_cycles = 256;
     drops = 0;
     drop_cycles.delete();
-    last_reset_cycle = cycle;
     max_close_bound = 0;
     for (int s = 0; s < 8; s++) begin
       Epoch first = new;
       streams[s] = new;
-      first.cycle = cycle;
+      first.started = cycle;
       first.counter_load = 1;
       first.counter = 0;
       streams[s].epochs.push_back(first);
@@ -440,6 +437,7 @@ module ide_bridge_tb;
   function automatic void apply_transfer(WestItem item);
     StreamState state = streams[item.stream];
     transfers_total++;
+    stores_since_config = item.is_config ? 0 : stores_since_config + 1;
     if (item.is_config) begin
       case (item.addr[3:0])
         OP_KEY: begin
@@ -493,7 +491,7 @@ module ide_bridge_tb;
       store.data = item.data;
       store.byte_en = item.byte_en;
       store.epoch = state.epochs.size() - 1;
-      store.cycle = cycle;
+      store.taken = cycle;
       store.opens = -1;
       stores_total++;
       if (model_exact()) begin
@@ -541,7 +539,7 @@ module ide_bridge_tb;
     StreamState state = streams[stream];
     Epoch epoch;
     Store stores [$];
-    int taken = 0;
+    int consumed = 0;
     int epoch_index;
     longint lower;
     longint upper = NEVER;
@@ -584,11 +582,11 @@ module ide_bridge_tb;
       if (union_mask == mask && merged == plain) begin
         if (j + 1 < stores.size() && stores[j + 1].opens == 0 && stores[j + 1].epoch == epoch_index)
           continue;
-        taken = j + 1;
+        consumed = j + 1;
         break;
       end
     end
-    if (taken == 0) begin
+    if (consumed == 0) begin
       union_mask = 0;
       foreach (stores[j])
         if (stores[j].epoch == epoch_index)
@@ -616,14 +614,14 @@ module ide_bridge_tb;
         fail($sformatf("%s: left ahead of the line at address %h, closed earlier by a fence or drain", where, other[45:0]));
 
     // Close order over all streams: this line must not have closed before the last store of a line that left earlier
-    lower = stores[taken - 1].cycle;
+    lower = stores[consumed - 1].taken;
     if (&mask) begin
       upper = lower;
     end else begin
-      if (taken < stores.size())
-        upper = stores[taken].cycle + ORDER_SLACK;
-      if (epoch_index + 1 < state.epochs.size() && state.epochs[epoch_index + 1].cycle + ORDER_SLACK < upper)
-        upper = state.epochs[epoch_index + 1].cycle + ORDER_SLACK;
+      if (consumed < stores.size())
+        upper = stores[consumed].taken + ORDER_SLACK;
+      if (epoch_index + 1 < state.epochs.size() && state.epochs[epoch_index + 1].started + ORDER_SLACK < upper)
+        upper = state.epochs[epoch_index + 1].started + ORDER_SLACK;
     end
     if (upper < max_close_bound)
       fail($sformatf("%s: closed by cycle %0d but left after a line whose last store came at cycle %0d", where, upper,
@@ -637,15 +635,14 @@ module ide_bridge_tb;
       record.addr = addr;
       record.counter = counter;
       record.mask = mask;
-      record.stores = taken;
+      record.stores = consumed;
       record.first_store_id = stores[0].id;
       record.header_cycle = header_cycle;
       record.beat1_cycle = beat1_cycle;
       record.last_cycle = cycle;
       packet_log.push_back(record);
     end
-    state.packets++;
-    for (int j = 0; j < taken; j++)
+    for (int j = 0; j < consumed; j++)
       void'(pending[key].stores.pop_front());
     if (pending[key].stores.size() == 0)
       pending.delete(key);
@@ -872,9 +869,9 @@ module ide_bridge_tb;
 
   // RESETS
   // Reset edges are kept 30 ps away from every clock edge, so the bench and the design never race on which came first.
-  function automatic bit near_edge(longint now_ps);
-    longint phase = now_ps % period_ps;
-    longint tck_phase = (now_ps + 10000 - 3300) % 10000;
+  function automatic bit near_edge(longint at_ps);
+    longint phase = at_ps % period_ps;
+    longint tck_phase = (at_ps + 10000 - 3300) % 10000;
     return phase < 30 || phase > period_ps - 30 || (phase > period_ps - high_ps - 30 && phase < period_ps - high_ps + 30)
            || tck_phase < 30 || tck_phase > 10000 - 30;
   endfunction
@@ -1024,6 +1021,18 @@ module ide_bridge_tb;
     repeat (cycles)
       @(posedge clk);
     traffic_on = 0;
+  endtask
+
+  // Traffic up to an MBIST start ends with stores taken behind the last configuration packet, so none is still waiting
+  // in the port when the core takes the request, and the bridge still holds lines open and in flight.
+  task automatic traffic_without_config();
+    int saved = traffic_config_percent;
+    traffic_config_percent = 0;
+    do
+      random_traffic(100);
+    while (stores_since_config < 3);
+    west_drain();
+    traffic_config_percent = saved;
   endtask
 
   // Keeps a random run safe: every stream enabled and keyed again after anything that unkeys them.
@@ -1613,11 +1622,9 @@ module ide_bridge_tb;
 
   // RUN: MBIST
   task automatic test_mbist();
-    bit [3:0] captured_ir;
     bit [63:0] captured;
     bit [15:0] status;
     bit [2:0] stream;
-    int base;
     WestItem late;
     setup_streams();
 
@@ -1661,8 +1668,7 @@ module ide_bridge_tb;
     east_mode = 1;
     for (int round = 0; round < 2; round++) begin
       random_traffic(1500);
-      west_drain();
-      base = pending_stores();
+      traffic_without_config();
       mbist_start(round == 0 ? 12'h801 : 12'hfff);
       model_mbist();
       repeat (200)
@@ -1706,7 +1712,7 @@ module ide_bridge_tb;
           rekey_all_after_reset();
         end
         4: begin
-          west_drain();
+          traffic_without_config();
           mbist_start(12'(random64()));
           model_mbist();
           wait_mbist_done(400000, status);
