@@ -1,0 +1,69 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# SYNTHESIS
+# $(1) output folder, $(2) file list, $(3) constraints
+synthesize = THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SYNTH_OUT=$(1) SYNTH_FILES=$(2) SYNTH_SDC="$(3)" \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+	$(call refuse_lines,$(1)/synth.log,$(SYNTHESIS_FAULTS))
+
+# A constraint line that synthesis could not run is only a warning there.
+SYNTHESIS_FAULTS := \[SDC-00(2|3|6)\]
+
+# LAYOUT
+# $(1) stage script, $(2) log
+layout = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" $(LAYPNR) -exit $(1) > $(2) 2>&1 \
+	|| { grep -v '^\[INFO' $(2) | tail -20; exit 1; }; \
+	$(call refuse_lines,$(2),$(LAYOUT_FAULTS))
+
+# A constraint that matches nothing is only a warning in the timer, so the stage fails on it here.
+LAYOUT_FAULTS := \[(WARNING|ERROR) STA-[0-9]+\].*(not found|does nothing|matches nothing)|\[ERROR
+
+# PICTURES
+# $(1) script, $(2) log
+picture = BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with the
+# reference, the netlist and the synthesis stages one level below.
+# $(1) real work folder, $(2) netlist without scan outputs, $(3) file list, $(4) synthesis stages
+prove_equal = rm -rf $(1)/in && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && cp -r $(4) $(1)/in/stages && \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) \
+		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v -f $(3) > $(1)/ref.log 2>&1 \
+		|| { tail -20 $(1)/ref.log; exit 1; }; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'jtag_tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
+	cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
+	tail -3 $(1)/check.log; exit $$status
+
+space := $(subst ,, )
+comma := ,
+
+# LIBRARIES
+# Slow corner views, read by the equivalence check alike for every Vt.
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_,\
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+
+# LOG CHECKS
+refuse_lines = if grep -E '$(2)' $(1); then echo "$(1): the lines above stop the flow"; exit 1; fi
