@@ -1,0 +1,102 @@
+TOP := ide_bridge
+BUILD := build
+THREADS := 4
+SDC := constraints/ide_bridge.sdc
+DESIGN_JSON := design.json
+MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram7_64x256
+SIGNOFF_CONFIG := signoff/ide_bridge.toml
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
+	early check_floorplan check_floorplan_refuses bench ci clean FORCE
+
+all: place
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# Each stage reruns when the content of its inputs changes, not their dates.
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: $(DESIGN_JSON) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts flow/settings.tcl FORCE
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(RTL_FILES))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
+	$(call synthesize,$(BUILD)/synth,$(BUILD)/synth/files.f,$(SDC))
+	scripts/cell_counts --settings flow/settings.tcl --netlist $@ > $(BUILD)/synth/cell_counts.txt
+	cat $(BUILD)/synth/cell_counts.txt
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# LAYOUT
+LAYOUT_INPUTS := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(LAYOUT_INPUTS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	@echo "layout stage $(1)"
+	@$$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan/$(TOP).odb))
+$(eval $(call layout_stage,taps,$(BUILD)/pdn/$(TOP).odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/taps/$(TOP).odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/$(TOP).odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(TOP).odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/$(TOP).odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/detail_place/$(TOP).odb))
+$(eval $(call layout_stage,check_netlist,$(BUILD)/detail_place/$(TOP).odb))
+
+place: detail_place
+	scripts/cell_counts --settings flow/settings.tcl --def $(BUILD)/detail_place/$(TOP).def \
+		> $(BUILD)/detail_place/cell_counts.txt
+	cat $(BUILD)/detail_place/cell_counts.txt $(BUILD)/detail_place/timing.txt
+
+# CONGESTION
+$(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl
+	$(call picture,flow/congestion_image.tcl,$(BUILD)/global_route/congestion_image.log)
+
+congestion: $(BUILD)/global_route/congestion.png
+
+# EQUIVALENCE
+equivalence: $(BUILD)/check_netlist/$(TOP).odb
+	$(call prove_equal,$(realpath $(BUILD))/equivalence,$(BUILD)/check_netlist/$(TOP).v,$(BUILD)/synth/files.f,\
+		$(BUILD)/synth/stages)
+
+# CHECKS
+early: detail_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/$(TOP).def --out $(BUILD)/signoff_early
+
+check_floorplan: detail_place
+	scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
+		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.layout.toml \
+		--limits signoff/ide_bridge.limits.toml
+
+# A pin moved to the wrong edge must fail the check.
+check_floorplan_refuses: detail_place
+	sed -f tests/cases/east_pin_on_west_edge.sed $(BUILD)/detail_place/$(TOP).def > $(BUILD)/detail_place/moved_pin.def
+	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
+		--placed $(BUILD)/detail_place/moved_pin.def --layout signoff/ide_bridge.layout.toml \
+		--limits signoff/ide_bridge.limits.toml > $(BUILD)/detail_place/moved_pin.txt
+	grep 'east_first .* left edge' $(BUILD)/detail_place/moved_pin.txt
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+ci: bench place equivalence early check_floorplan check_floorplan_refuses
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn taps scan_swap global_place scan_stitch detail_place \
+		global_route check_netlist equivalence signoff_early signoff_bench)
+
+FORCE:
