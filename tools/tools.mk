@@ -23,8 +23,9 @@ layout = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" $(LAYPNR) -exit $(1) > $
 LAYOUT_FAULTS := \[(WARNING|ERROR) STA-[0-9]+\].*(not found|does nothing|matches nothing)|\[ERROR
 
 # PICTURES
+# The heat maps are drawn only in the GUI, which runs off screen; the script ends with exit.
 # $(1) script, $(2) log
-picture = BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1) > $(2) 2>&1 \
+picture = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # EQUIVALENCE
