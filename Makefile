@@ -63,7 +63,7 @@ place: detail_place
 	cat $(BUILD)/detail_place/cell_counts.txt $(BUILD)/detail_place/timing.txt
 
 # CONGESTION
-$(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl
+$(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl flow/common.tcl flow/settings.tcl
 	$(call picture,flow/congestion_image.tcl,$(BUILD)/global_route/congestion_image.log)
 
 congestion: $(BUILD)/global_route/congestion.png
@@ -75,7 +75,7 @@ equivalence: $(BUILD)/check_netlist/$(TOP).odb
 
 # CHECKS
 early: detail_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/$(TOP).def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/detail_place/$(TOP).def --out $(BUILD)/signoff_early
 
 check_floorplan: detail_place
 	scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
@@ -91,7 +91,7 @@ check_floorplan_refuses: detail_place
 	grep 'east_first .* left edge' $(BUILD)/detail_place/moved_pin.txt
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 ci: bench place equivalence early check_floorplan check_floorplan_refuses
 
