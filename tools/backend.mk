@@ -1,0 +1,123 @@
+# Stages after detailed placement and the project's own sign-off scripts. Included by the Makefile after its layout
+# rules, whose stamp, layout and refuse_lines it uses.
+
+POPPY ?= poppy
+
+BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl tools/backend.mk
+VIEW_CORNERS := slow typical fast
+
+.PHONY: cts route finish views eco checks checks_refuse
+
+# LAYOUT STAGES
+# $(1) stage, $(2) database it starts from
+define backend_stage
+$(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(BACKEND_INPUTS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+endef
+
+# The finish stage starts from the routed database, or from the ECO stage's with FINISH_FROM=eco.
+FINISH_FROM ?= route
+export FINISH_FROM
+
+$(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(TOP).odb))
+$(eval $(call backend_stage,route,$(BUILD)/cts/$(TOP).odb))
+$(eval $(call backend_stage,eco,$(BUILD)/route/$(TOP).odb))
+$(eval $(call backend_stage,finish,$(BUILD)/$(FINISH_FROM)/$(TOP).odb))
+
+cts: $(BUILD)/cts/$(TOP).odb
+finish: $(BUILD)/finish/$(TOP).odb
+route: finish
+	cat $(BUILD)/finish/timing.txt
+eco: $(BUILD)/eco/$(TOP).odb
+
+# VIEWS
+# Each corner's Liberty is written in a session of its own, so that no corner's delays leak into another's view.
+$(BUILD)/views/inputs.sha: $(BUILD)/finish/$(TOP).odb flow/views.tcl $(BACKEND_INPUTS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/inputs.sha
+	CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/views/views_$*.log)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+# CELL MODELS
+CELL_MODEL_FILES := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+	SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+
+$(BUILD)/checks/cells_%.v: $(CELL_MODEL_FILES) scripts/cell_models
+	mkdir -p $(@D)
+	scripts/cell_models $* $@ $(CELL_MODEL_FILES)
+
+# $(1) file list, $(2) testbench top, $(3) plusargs, $(4) log
+simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3) > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }; tail -2 $(4)
+
+# $(1) file list, $(2) netlist, $(3) testbench
+netlist_files = printf '%s\n' $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v $(MACRO_MODELS) $(2) $(3) > $(1)
+
+# CHECKS
+# $(1) layout stem, $(2) report, $(3) script, $(4) log; a script that needs a corner reads CORNER from the caller.
+check_layout = LAYOUT=$(1) REPORT=$(2) $(call layout,$(3),$(4))
+
+checks: check_slvt check_clock_tree check_scan_shift check_reset_state
+
+.PHONY: check_slvt check_clock_tree check_scan_shift check_reset_state
+check_slvt: $(BUILD)/finish/$(TOP).odb
+	scripts/slvt_share --settings flow/settings.tcl --def $(BUILD)/finish/$(TOP).def
+
+check_clock_tree: $(BUILD)/finish/$(TOP).odb
+	mkdir -p $(BUILD)/checks
+	status=0; for corner in $(VIEW_CORNERS); do \
+		(CORNER=$$corner $(call check_layout,$(BUILD)/finish/$(TOP),$(BUILD)/checks/clock_tree_$$corner.rpt,\
+			scripts/clock_tree.tcl,$(BUILD)/checks/clock_tree_$$corner.log)) || status=1; \
+		grep '^clock_tree:' $(BUILD)/checks/clock_tree_$$corner.log; \
+	done; exit $$status
+
+$(BUILD)/checks/chains.txt: $(BUILD)/finish/$(TOP).odb scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	$(call check_layout,$(BUILD)/finish/$(TOP),$@,scripts/scan_chains.tcl,$(BUILD)/checks/scan_chains.log)
+	grep 'scan flops on' $(BUILD)/checks/scan_chains.log
+
+check_scan_shift: $(BUILD)/checks/chains.txt $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
+	$(call netlist_files,$(BUILD)/checks/scan_shift.f,$(BUILD)/finish/$(TOP).v,tb/scan_shift_tb.sv)
+	$(call simulate,$(BUILD)/checks/scan_shift.f,scan_shift_tb,+chains=$(BUILD)/checks/chains.txt,\
+		$(BUILD)/checks/scan_shift.log)
+
+check_reset_state: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
+	$(call netlist_files,$(BUILD)/checks/reset_state.f,$(BUILD)/finish/$(TOP).v,tb/reset_state_tb.sv)
+	$(call simulate,$(BUILD)/checks/reset_state.f,reset_state_tb,,$(BUILD)/checks/reset_state.log)
+
+# NEGATIVE CASES
+# Each check must fail on an input that is known to be wrong, and say why.
+REFUSE := $(BUILD)/checks/refuse
+
+checks_refuse: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/chains.txt $(BUILD)/checks/cells_L.v \
+	$(BUILD)/checks/cells_SL.v
+	mkdir -p $(REFUSE)
+	sed -f tests/cases/slvt_everywhere.sed $(BUILD)/finish/$(TOP).def > $(REFUSE)/slvt.def
+	if scripts/slvt_share --settings flow/settings.tcl --def $(REFUSE)/slvt.def > $(REFUSE)/slvt.txt 2>&1; then \
+		echo "slvt_share passed an all-SLVT layout"; exit 1; fi
+	grep 'FAIL, SLVT share over the limit' $(REFUSE)/slvt.txt
+	if scripts/slvt_share --settings flow/settings.tcl --def tests/cases/truncated.def > $(REFUSE)/truncated.txt 2>&1; \
+		then echo "slvt_share passed a truncated DEF"; exit 1; fi
+	grep 'ends inside COMPONENTS' $(REFUSE)/truncated.txt
+	cp $(BUILD)/finish/$(TOP).spef $(REFUSE)/slow_leaf.spef
+	LAYOUT=$(BUILD)/finish/$(TOP) REPORT=$(REFUSE)/slow_leaf.odb \
+		$(call layout,tests/cases/slow_clock_leaf.tcl,$(REFUSE)/slow_leaf_make.log)
+	if (CORNER=slow $(call check_layout,$(REFUSE)/slow_leaf,$(REFUSE)/clock_tree.rpt,scripts/clock_tree.tcl,\
+		$(REFUSE)/clock_tree.log)); then echo "clock_tree passed a slowed leaf"; exit 1; fi
+	grep 'clock_tree: FAIL at slow' $(REFUSE)/clock_tree.log
+	awk -f tests/cases/scan_chain_longer.awk $(BUILD)/checks/chains.txt > $(REFUSE)/chains.txt
+	if ($(call simulate,$(BUILD)/checks/scan_shift.f,scan_shift_tb,+chains=$(REFUSE)/chains.txt,\
+		$(REFUSE)/scan_shift.log)); then echo "scan_shift passed a wrong chain length"; exit 1; fi
+	grep 'scan_shift: FAIL' $(REFUSE)/scan_shift.log
+	sed -f tests/cases/east_valid_undriven.sed $(BUILD)/finish/$(TOP).v > $(REFUSE)/undriven.v
+	$(call netlist_files,$(REFUSE)/reset_state.f,$(REFUSE)/undriven.v,tb/reset_state_tb.sv)
+	if ($(call simulate,$(REFUSE)/reset_state.f,reset_state_tb,,$(REFUSE)/reset_state.log)); then \
+		echo "reset_state passed an undriven east_valid"; exit 1; fi
+	grep 'reset_state: FAIL' $(REFUSE)/reset_state.log
