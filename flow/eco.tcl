@@ -1,0 +1,38 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+# Repairs the setup, hold and slew misses that the routed database still has, on extracted wires, and routes the
+# changed nets again. The finish stage then starts from here (make FINISH_FROM=eco).
+set ::clock_tree_built 1
+open_corners route {slow fast}
+set_layout_dont_use
+set_wire_rc -clock -layer $clock_wire_layer
+file mkdir $build/eco
+set extraction_rules $platform/rcx_patterns.rules
+
+# BEFORE
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set before [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min -scene fast]]
+puts "eco before: $before"
+report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_before.rpt
+
+# REPAIR
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $build/eco/drc_repair.rpt]
+check_antennas -report_file $build/eco/antenna.rpt
+detailed_route -check_only -output_drc $build/eco/drc.rpt
+set handle [open $build/eco/drc.rpt]
+puts "eco: [regexp -all {violation type:} [read $handle]] router violations"
+close $handle
+
+# The database is written before the last extraction, which drops the router's patches.
+save_stage eco
+
+# AFTER
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage_timing eco
+puts "eco before: $before"
+puts [format "eco after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_after.rpt

@@ -1,0 +1,57 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+open_corners cts {slow fast}
+set_layout_dont_use
+set_wire_rc -clock -layer $clock_wire_layer
+file mkdir $build/route
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_report_file $build/route/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min -scene fast]]
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min -scene fast]]
+
+# ANTENNAS
+# The kit states no antenna rules, so the check finds nothing; it runs to show that.
+check_antennas -report_file $build/route/antenna_global.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route/drc.rpt
+
+# CLOCK TREE ON ROUTED WIRES
+# The tree was balanced on estimates, and the gated branches come out late once extracted. It is evened out again
+# before the data paths are repaired on extracted wires.
+set extraction_rules $platform/rcx_patterns.rules
+repair_clock_tree -max_skew $clock_max_skew -judge_by skew -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $build/route/drc_clock.rpt]
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $build/route/drc_repair.rpt]
+check_antennas -report_file $build/route/antenna.rpt
+detailed_route -check_only -output_drc $build/route/drc_final.rpt
+set handle [open $build/route/drc_final.rpt]
+puts "route: [regexp -all {violation type:} [read $handle]] router violations"
+close $handle
+
+# The database is written before the last extraction, which drops the router's patches.
+save_stage route
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage_timing route
+puts [format "route: hold WNS %.1f ps at fast" [worst_slack -min -scene fast]]
