@@ -855,6 +855,15 @@ module ide_bridge_tb;
       fail($sformatf("DROPS reads %0d, expected %0d to %0d", value[15:0], low, high));
   endtask
 
+  // The port register may take one transfer while a run stops the west port, so two transfers in a row pass only after
+  // the run; then STATUS is polled until it is no longer busy.
+  task automatic wait_mbist_idle(int limit_cycles, output bit [15:0] status);
+    void'(send_config(4'h0, 0));
+    void'(send_config(4'h0, 0));
+    west_drain();
+    wait_mbist_done(limit_cycles, status);
+  endtask
+
   task automatic wait_mbist_done(int limit_cycles, output bit [15:0] status);
     longint start = cycle;
     do begin
@@ -1048,6 +1057,7 @@ module ide_bridge_tb;
   task automatic test_workload();
     int lines = 400;
     int warm = 24;
+    int span;
     longint first;
     longint last;
     int base;
@@ -1061,9 +1071,12 @@ module ide_bridge_tb;
       fail($sformatf("workload sent %0d lines, %0d packets left", lines, packet_log.size() - base));
       return;
     end
-    first = packet_log[base + warm].header_cycle;
+    // Packets leave in a repeating pattern of intervals (a stream's lines alternate three and two jobs), so the rate
+    // is taken over a whole number of eight-line groups.
+    span = 8 * ((lines - 1 - warm) / 8);
+    first = packet_log[base + lines - 1 - span].header_cycle;
     last = packet_log[base + lines - 1].header_cycle;
-    line_cycles = real'(last - first) / real'(lines - 1 - warm);
+    line_cycles = real'(last - first) / real'(span);
     $display("FIGURE line_cycles %.2f", line_cycles);
     $display("FIGURE lanes %0d", ide_bridge_pkg::LANES);
     if (line_cycles > 70.0 / ide_bridge_pkg::LANES)
@@ -1120,8 +1133,9 @@ module ide_bridge_tb;
     if (packet_log.size() - base != lines) begin
       fail($sformatf("one_stream sent %0d lines, %0d packets left", lines, packet_log.size() - base));
     end else begin
-      line_cycles = real'(packet_log[base + lines - 1].header_cycle - packet_log[base + 8].header_cycle) / real'(lines - 9);
-      $display("one_stream: %.2f cycles a line over %0d lines", line_cycles, lines - 9);
+      // Over a whole number of eight-line groups, as in the workload
+      line_cycles = real'(packet_log[base + lines - 1].header_cycle - packet_log[base + lines - 193].header_cycle) / 192.0;
+      $display("one_stream: %.2f cycles a line over 192 lines", line_cycles);
       if (line_cycles > 70.0 / ide_bridge_pkg::LANES)
         fail($sformatf("one stream runs at %.2f cycles a line, above 70 / LANES", line_cycles));
     end
@@ -1532,13 +1546,12 @@ module ide_bridge_tb;
         fail($sformatf("DROPS copy across a reset reads %0d, expected %0d or 0", captured[15:0], before_count));
     end
 
-    // A started run ends, a pending one is gone, and the TAP reports no finished run
+    // A started run ends and a pending one is dropped. Only a start that reached the TAP while rst_n alone was low may
+    // still run after the reset, and report done.
     if (!drops_read) begin
-      void'(send_config(4'h0, 0));
-      west_drain();
-      read_status(status);
-      if (status[1:0] != 2'b00)
-        fail($sformatf("MBIST status %h after a reset in its crossing: busy or done", status));
+      wait_mbist_idle(100000, status);
+      if (status[0] && !(early && core && !tap))
+        fail($sformatf("MBIST status %h after a reset in its crossing: a finished run is reported", status));
     end
     read_drops(value, request_cycle);
     if (!value[16] || value[15:0] != drops)
@@ -1584,11 +1597,9 @@ module ide_bridge_tb;
     repeat (100)
       @(posedge clk);
     pulse_trst(TRST_MIN_NS);
-    void'(send_config(4'h0, 0));
-    west_drain();
-    read_status(status);
+    wait_mbist_idle(100000, status);
     if (status[2:0] != 3'b000)
-      fail($sformatf("MBIST run across jtag_trst_n: status %h, expected clear", status));
+      fail($sformatf("MBIST run across jtag_trst_n: status %h at its end, expected neither done nor aborted", status));
     void'(send_store(3'd1, 46'(random64()), 0, random256(), 32'hffff_ffff));
     wait_quiet(60);
     check_drops();
