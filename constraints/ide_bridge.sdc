@@ -10,6 +10,9 @@ set_case_analysis [expr {$mode in {shift capture}}] [get_ports test_mode]
 # test enable is held high, which would leave every gated register untimed.
 if {$mode ne "shift"} { set_case_analysis 0 [get_ports scan_en] }
 
+# mbist holds no pin of its own. The wrappers select their BIST inputs from clk registers, so the BIST paths into the macros
+# are timed at clk speed in every mode.
+
 # CLOCKS
 set clk_period [expr {$mode eq "shift" ? 10000 : 941}]
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -50,17 +53,13 @@ set_output_delay {*}$tap_edge -max 8000 [get_ports jtag_tdo]
 set_output_delay {*}$tap_edge -min 0 [get_ports jtag_tdo]
 
 # SCAN PORTS
-if {$mode eq "shift"} {
-    set_input_delay {*}$core_edge -max 8000 [get_ports {scan_in* scan_en}]
-    set_input_delay {*}$core_edge -min 0 [get_ports {scan_in* scan_en}]
-    set_output_delay {*}$core_edge -max 8000 [get_ports scan_out*]
-    set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
-} else {
-    # With scan_en low every scan flop ignores its scan input, so scan_in reaches no timing check outside shift.
-    set_case_analysis 0 [get_ports scan_in*]
-    # scan_out follows the last register of its chain, but only the tester reads it, at the shift rate.
-    set_max_delay 10000 -to [get_ports scan_out*]
-}
+# Outside shift the scan pins carry no data. They then take the west and east budgets, which needs no exception.
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_edge -max [expr {$mode eq "shift" ? 8000 : 380}] $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max [expr {$mode eq "shift" ? 8000 : 420}] $scan_outputs
+set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # RESETS
 # rst_n is asynchronous. It reaches the reset synchronizer and, in test_mode, the core through the bypass, so it is bounded
@@ -73,8 +72,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]
 
 # CLOCK CROSSINGS
-# clk and jtag_tck are asynchronous. Every crossing is a synchronized flag with held data, so each path between them is
-# bounded to one clk period, which keeps the held data settled before the flag leaves its synchronizer, and has no hold check.
+# clk and jtag_tck are asynchronous, and every crossing is a synchronized flag with held data. Each path between them is
+# bounded to one clk period, which settles the held data before the flag leaves its synchronizer, and has no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
