@@ -973,7 +973,9 @@ module ide_bridge_tb;
   int traffic_config_percent = 3;
   int traffic_timeout_percent = 0;
   int traffic_gap_percent = 20;
+  int traffic_line_percent = 35;
   int traffic_stream_mask = 8'hff;
+  int pool_size = 6;
   bit [45:0] address_pool [8][6];
 
   function automatic void refresh_addresses();
@@ -1000,7 +1002,7 @@ module ide_bridge_tb;
       case (below(12))
         0, 1: send_key(stream);
         2: void'(send_config(OP_ENABLE, stream, {255'h0, chance(70) ? 1'b1 : 1'b0}, gap));
-        3: void'(send_config(OP_COUNTER, stream, {192'h0, random64()}, gap));
+        3: void'(send_config(OP_COUNTER, stream, {192'h0, chance(30) ? 64'hffff_ffff_ffff_fffa + below(6) : random64()}, gap));
         4, 5, 6: void'(send_config(OP_FENCE, stream, 0, gap));
         7: if (chance(traffic_timeout_percent))
              void'(send_config(OP_TIMEOUT, stream, {240'h0, chance(20) ? 16'h0 : 16'(20 + below(300))}, gap));
@@ -1008,8 +1010,8 @@ module ide_bridge_tb;
         default: void'(send_config(OP_FENCE, stream, 0, gap));
       endcase
     end else begin
-      bit [45:0] addr = chance(90) ? address_pool[stream][below(6)] : 46'(random64());
-      if (chance(35)) begin
+      bit [45:0] addr = chance(90) ? address_pool[stream][below(pool_size)] : 46'(random64());
+      if (chance(traffic_line_percent)) begin
         send_line(stream, addr, gap);
       end else begin
         void'(send_store(stream, addr, 1'(below(2)), random256(), random_byte_en(), gap));
@@ -1700,19 +1702,24 @@ module ide_bridge_tb;
   endtask
 
   // RUN: RANDOM
+  // Each phase draws its own mix: streams, address locality, line and configuration shares, timeouts and east stalls.
   task automatic test_random();
     bit [15:0] status;
     setup_streams();
     refresh_addresses();
-    traffic_config_percent = 4;
-    traffic_timeout_percent = 40;
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 10; phase++) begin
       east_mode = below(3);
       east_ready_percent = 30 + below(70);
-      if (chance(30))
+      traffic_config_percent = below(9);
+      traffic_timeout_percent = chance(50) ? 0 : 60;
+      traffic_gap_percent = below(40);
+      traffic_line_percent = below(70);
+      traffic_stream_mask = chance(30) ? (8'h1 << below(8)) | (8'h1 << below(8)) : 8'hff;
+      pool_size = 1 + below(6);
+      if (chance(40))
         refresh_addresses();
       fork
-        random_traffic(3000);
+        random_traffic(2500);
         if (phase % 2)
           check_drops();
       join
@@ -1722,14 +1729,16 @@ module ide_bridge_tb;
           wait_reset_done();
           rekey_all_after_reset();
         end
-        4: begin
+        5: begin
           traffic_without_config();
           mbist_start(12'(random64()));
           model_mbist();
           wait_mbist_done(400000, status);
+          if (status != 16'h0001)
+            fail($sformatf("MBIST in random traffic: status %h, expected done and no fail", status));
           rekey_all();
         end
-        5: begin
+        7: begin
           fork
             random_traffic(500);
             begin
@@ -1741,8 +1750,11 @@ module ide_bridge_tb;
         end
         default: ;
       endcase
+      if (chance(50))
+        void'(send_config(OP_TIMEOUT, 0, 0));
       rekey_all();
     end
+    traffic_stream_mask = 8'hff;
     flush();
     east_mode = 0;
   endtask
