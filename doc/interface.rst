@@ -173,7 +173,8 @@ reset clears every line, open or in flight, the queue, the engine, the packer, t
 and the drop counter. In ``test_mode`` the synchronizer is bypassed.
 
 ``jtag_trst_n`` resets the TAP to Test-Logic-Reset and clears its instruction, its MBIST request and its held results. It does
-not touch the core.
+not touch the core. It must be released while ``jtag_tms`` is high or ``jtag_tck`` is stopped, because it clears the TAP
+without a synchronizer.
 
 Each reset alone leaves the crossings between the two clocks consistent:
 

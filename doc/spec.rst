@@ -139,6 +139,10 @@ capture 1         0       functional paths at speed
 mbist   0         0       BIST paths into the macros, wrappers on BIST
 ======= ========= ======= ================================================
 
+In shift mode the constraints leave scan_en free instead of holding it at 1. The timer passes no clock through a clock gate
+whose test enable is held high, so a held scan_en would leave every gated register untimed. With scan_en free and its 8 ns
+budget, both inputs of every scan flop are timed.
+
 Floorplan
 ---------
 
