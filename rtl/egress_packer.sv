@@ -115,9 +115,10 @@ module egress_packer #(
   logic [3:0]       coming;
   logic             header_ok;
   logic             mac_ok;
+  logic [95:0]      send_mac;
 
   // RESERVATION
-  assign pop_ready = !buffer_used[buffer_next] && !entry_used[entry_next];
+  assign pop_ready = !buffer_used[buffer_next] && !pick_entry(entry_used, entry_next);
   assign pop_buffer = buffer_next;
   assign pop_entry = entry_next;
 
@@ -167,13 +168,11 @@ module egress_packer #(
   end
 
   // KEYSTREAM IN LINE ORDER
-  // Block order has byte 0 in bits 127:120, line order has it in bits 7:0.
-  always_comb begin
-    keystream = '0;
-    for (int l = 0; l < LANES; l++) begin
-      for (int n = 0; n < 16; n++) begin
-        keystream[128 * (32'(result_index) + l) + 8 * n +: 8] = result_blocks[128 * l + 127 - 8 * n -: 8];
-      end
+  // Block b of a line always comes from lane b mod LANES, because a job starts at a multiple of LANES. Block order has
+  // byte 0 in bits 127:120, line order has it in bits 7:0.
+  for (genvar b = 0; b < 4; b++) begin : g_keystream
+    for (genvar n = 0; n < 16; n++) begin : g_byte
+      assign keystream[128 * b + 8 * n +: 8] = result_blocks[128 * (b % LANES) + 127 - 8 * n -: 8];
     end
   end
 
@@ -187,6 +186,10 @@ module egress_packer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_used <= 2'b00;
+      buffer_loaded <= 2'b00;
+      buffer_ready <= '0;
+      buffer_sent <= 2'b00;
+      buffer_hashed <= 2'b00;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (line_pop && buffer_next == 1'(k)) begin
@@ -290,6 +293,8 @@ module egress_packer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_used <= 3'b000;
+      entry_masked <= 3'b000;
+      entry_hashed <= 3'b000;
     end else begin
       for (int e = 0; e < 3; e++) begin
         if (line_pop && entry_next == 2'(e)) begin
@@ -322,14 +327,18 @@ module egress_packer #(
 
     assign entry_clear = line_pop && entry_next == 2'(e);
 
+    // An entry takes one tag mask in its life, so at most one mask port names it in a cycle and the ports are ORed.
     always_comb begin
       entry_write = entry_clear || (ghash_done && hash_entry == 2'(e));
-      entry_input = (ghash_done && hash_entry == 2'(e)) ? ghash_hash[127:32] : 96'd0;
+      entry_input = 96'd0;
       for (int p = 0; p < 3; p++) begin
         if (mask_valid[p] && mask_entry[p] == 2'(e)) begin
           entry_write = 1'b1;
-          entry_input = entry_input ^ mask_value[p];
+          entry_input = entry_input | mask_value[p];
         end
+      end
+      if (ghash_done && hash_entry == 2'(e)) begin
+        entry_input = entry_input ^ ghash_hash[127:32];
       end
     end
 
@@ -412,7 +421,8 @@ module egress_packer #(
   assign header_ok = buffer_used[send_buffer] && buffer_loaded[send_buffer]
                      && &(buffer_ready[send_buffer][1:0] | arriving[1:0])
                      && &(buffer_ready[send_buffer][3:2] | arriving[3:2] | coming[3:2]);
-  assign mac_ok = entry_masked[send_entry] && entry_hashed[send_entry];
+  assign mac_ok = pick_entry(entry_masked, send_entry) && pick_entry(entry_hashed, send_entry);
+  assign send_mac = send_entry == 2'd0 ? entry_mac[0] : send_entry == 2'd1 ? entry_mac[1] : entry_mac[2];
 
   assign east_load = !east_valid_register || east_ready;
 
@@ -428,7 +438,7 @@ module egress_packer #(
                         15'd0, buffer_stream[send_buffer], buffer_addr[send_buffer], buffer_valid[send_buffer]};
 
   for (genvar n = 0; n < 12; n++) begin : g_mac
-    assign mac_beat[8 * n +: 8] = entry_mac[send_entry][95 - 8 * n -: 8];
+    assign mac_beat[8 * n +: 8] = send_mac[95 - 8 * n -: 8];
   end
   assign mac_beat[255:96] = '0;
 
@@ -476,6 +486,11 @@ module egress_packer #(
   assign idle = buffer_used == 2'b00 && entry_used == 3'b000 && !east_valid_register && !read_pending && !load_valid;
 
   // FUNCTIONS
+  // Entry flags by a two-bit index that never reaches 3.
+  function automatic logic pick_entry(input logic [2:0] flags, input logic [1:0] index);
+    pick_entry = index == 2'd0 ? flags[0] : index == 2'd1 ? flags[1] : flags[2];
+  endfunction
+
   // A job of LANES blocks starts at block index and covers the blocks after it.
   function automatic logic in_job(input logic [1:0] index, input logic [1:0] block);
     in_job = LANES == 2 ? index[1] == block[1] : index == block;
@@ -501,10 +516,14 @@ module egress_packer #(
 
   for (genvar e = 0; e < 3; e++) begin : g_entry_check
     a_mask_into_used: assert property (@(posedge clk) disable iff (rst)
-      (mask_valid[0] && mask_entry[0] == e) || (mask_valid[1] && mask_entry[1] == e) || (mask_valid[2] && mask_entry[2] == e)
+      (mask_valid[0] && mask_entry[0] == 2'(e)) || (mask_valid[1] && mask_entry[1] == 2'(e))
+      || (mask_valid[2] && mask_entry[2] == 2'(e))
       |-> entry_used[e] && !entry_masked[e]);
+    a_one_mask: assert property (@(posedge clk) disable iff (rst)
+      $countones({mask_valid[0] && mask_entry[0] == 2'(e), mask_valid[1] && mask_entry[1] == 2'(e),
+                  mask_valid[2] && mask_entry[2] == 2'(e)}) <= 1);
     a_hash_into_used: assert property (@(posedge clk) disable iff (rst)
-      ghash_done && hash_entry == e |-> entry_used[e] && !entry_hashed[e]);
+      ghash_done && hash_entry == 2'(e) |-> entry_used[e] && !entry_hashed[e]);
   end
 
   a_first_ready: assert property (@(posedge clk) disable iff (rst)

@@ -83,7 +83,8 @@ module ghash_unit (
   end
 
   // INPUT REGISTER
-  // The feed is registered here so that the buffer multiplexers do not add to the core's partial-product path.
+  // The feed is registered here so that the buffer multiplexers do not add to the core's partial-product path. The
+  // length block is loaded into the same register when C3 is taken, for the same reason.
   assign block_ready = !held_valid;
 
   always_ff @(posedge clk) begin
@@ -91,7 +92,7 @@ module ghash_unit (
       held_valid <= 1'b0;
     end else if (block_valid && block_ready) begin
       held_valid <= 1'b1;
-    end else if (core_take && blocks_taken != 3'd5) begin
+    end else if (core_take && blocks_taken != 3'd4) begin
       held_valid <= 1'b0;
     end
   end
@@ -99,13 +100,15 @@ module ghash_unit (
   always_ff @(posedge clk) begin
     if (block_valid && block_ready) begin
       held_block <= block;
+    end else if (core_take && blocks_taken == 3'd4) begin
+      held_block <= LENGTH_BLOCK;
     end
   end
 
   // CORE
   assign core_start = key_pending;
-  assign core_valid = line_active && !key_pending && (blocks_taken == 3'd5 || (blocks_taken < 3'd5 && held_valid));
-  assign core_block = blocks_taken == 3'd5 ? LENGTH_BLOCK : held_block;
+  assign core_valid = line_active && !key_pending && held_valid;
+  assign core_block = held_block;
   assign core_take = core_valid && core_ready;
 
   ghash_core u_core (

@@ -122,6 +122,7 @@ module keystream_engine #(
   logic [1:0]      carry_entry [8];
   logic            claim;
   logic            claim_direct;
+  logic            head_match;         // the queue head's counter is the one its stream carries
 
   // KEY SLOT
   always_ff @(posedge clk) begin
@@ -268,7 +269,10 @@ module keystream_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue_pop) begin
+    if (rst) begin
+      current_next <= 3'd0;
+      current_claimed <= 1'b0;
+    end else if (issue_pop) begin
       current_next <= 3'd1;
       current_claimed <= 1'b0;
     end else begin
@@ -345,7 +349,13 @@ module keystream_engine #(
     logic [7:0] claim_here;
     logic [7:0] clear_here;
 
-    assign claim = current_new && carry_counter[current_stream] == current_counter
+    // The counter compare is made on the queue head and registered. The carried counter can only change at a mask job's
+    // issue, which never falls in the pop cycle or the cycle after it.
+    always_ff @(posedge clk) begin
+      head_match <= carry_counter[line_stream] == line_counter;
+    end
+
+    assign claim = current_new && head_match
                    && (carry_state[current_stream] == CARRY_PENDING || carry_state[current_stream] == CARRY_VALID);
     assign claim_direct = claim && finish_mask && finish_stream == current_stream;
 
@@ -442,6 +452,7 @@ module keystream_engine #(
   end else begin : g_no_carry
     assign claim = 1'b0;
     assign claim_direct = 1'b0;
+    assign head_match = 1'b0;
     assign mask_valid[2:1] = 2'b00;
     assign mask_entry[2:1] = '0;
     assign mask_value[2:1] = '0;
