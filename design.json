@@ -73,7 +73,9 @@
       "+test=backpressure",
       "+test=reset",
       "+test=mbist",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
