@@ -111,9 +111,10 @@ line leaves before any line opened after the fence, and a line opened after a cl
 East packets
 ------------
 
-Each closed line leaves as one packet of four beats: header, ciphertext bytes 0 to 31, ciphertext bytes 32 to 63, and the MAC. The
-first three beats follow each other without a gap when ``east_ready`` stays high. The MAC beat may follow the third after a gap.
-Beats of two packets never interleave.
+Each closed line leaves as one packet of four beats: header, ciphertext bytes 0 to 31, ciphertext bytes 32 to 63, and the MAC.
+With ``east_ready`` high, the first ciphertext beat follows the header in the next cycle. The later beats may follow after a gap:
+at LANES = 1 the second ciphertext beat waits for its keystream, and at either lane count the MAC beat waits for GHASH. Beats of
+two packets never interleave.
 
 Header beat (``east_first`` high):
 
