@@ -4,6 +4,7 @@ module egress_packer #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
   input  logic                 scan_en,
   input  logic                 line_pop,
   input  logic [5:0]           line_slot,
@@ -25,9 +26,6 @@ module egress_packer #(
   input  logic                 result_buffer,
   input  logic [1:0]           result_index,
   input  logic [LANES*128-1:0] result_blocks,
-  input  logic                 soon_valid,
-  input  logic                 soon_buffer,
-  input  logic [1:0]           soon_index,
   input  logic [2:0]           mask_valid,
   input  logic [2:0][1:0]      mask_entry,
   input  logic [2:0][95:0]     mask_value,
@@ -111,9 +109,9 @@ module egress_packer #(
   logic             east_fill;
   logic [255:0]     header_beat;
   logic [255:0]     mac_beat;
-  logic [3:0]       arriving;
-  logic [3:0]       coming;
+  logic [1:0]       arriving;
   logic             header_ok;
+  logic             second_ok;
   logic             mac_ok;
   logic [95:0]      send_mac;
 
@@ -411,16 +409,15 @@ module egress_packer #(
   end
 
   // EAST PORT
-  // The header goes only when both ciphertext beats can follow it in the next two cycles, so the first three beats
-  // leave without a gap. A result arriving now is ready next cycle, and one arriving next cycle the cycle after.
-  for (genvar b = 0; b < 4; b++) begin : g_arrival
+  // The header goes only when the first ciphertext beat can follow it in the next cycle. At one lane the second beat's
+  // keystream comes a whole job later, so that beat waits for it. A result arriving now is ready next cycle.
+  for (genvar b = 0; b < 2; b++) begin : g_arrival
     assign arriving[b] = result_valid && result_buffer == send_buffer && in_job(result_index, 2'(b));
-    assign coming[b] = soon_valid && soon_buffer == send_buffer && in_job(soon_index, 2'(b));
   end
 
   assign header_ok = buffer_used[send_buffer] && buffer_loaded[send_buffer]
-                     && &(buffer_ready[send_buffer][1:0] | arriving[1:0])
-                     && &(buffer_ready[send_buffer][3:2] | arriving[3:2] | coming[3:2]);
+                     && &(buffer_ready[send_buffer][1:0] | arriving[1:0]);
+  assign second_ok = &buffer_ready[send_buffer][3:2];
   assign mac_ok = pick_entry(entry_masked, send_entry) && pick_entry(entry_hashed, send_entry);
   assign send_mac = send_entry == 2'd0 ? entry_mac[0] : send_entry == 2'd1 ? entry_mac[1] : entry_mac[2];
 
@@ -429,6 +426,7 @@ module egress_packer #(
   always_comb begin
     case (send_state)
       SEND_HEADER: east_fill = east_load && header_ok;
+      SEND_SECOND: east_fill = east_load && second_ok;
       SEND_MAC:    east_fill = east_load && mac_ok;
       default:     east_fill = east_load;
     endcase
@@ -481,7 +479,7 @@ module egress_packer #(
   end
 
   // The port is held low while the core is in reset, whatever the register holds.
-  assign east_valid = east_valid_register && !rst;
+  assign east_valid = east_valid_register && !port_rst;
 
   assign idle = buffer_used == 2'b00 && entry_used == 3'b000 && !east_valid_register && !read_pending && !load_valid;
 

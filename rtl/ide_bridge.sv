@@ -31,6 +31,7 @@ module ide_bridge #(
   // RESET
   logic                 clear_n;
   logic                 core_rst;
+  logic                 port_rst;
 
   // WEST PORT TO MERGER
   logic                 port_valid;
@@ -114,9 +115,6 @@ module ide_bridge #(
   logic                 result_buffer;
   logic [1:0]           result_index;
   logic [LANES*128-1:0] result_blocks;
-  logic                 soon_valid;
-  logic                 soon_buffer;
-  logic [1:0]           soon_index;
   logic [2:0]           mask_valid;
   logic [2:0][1:0]      mask_entry;
   logic [2:0][95:0]     mask_value;
@@ -152,12 +150,14 @@ module ide_bridge #(
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear_n   (clear_n),
-    .core_rst  (core_rst)
+    .core_rst  (core_rst),
+    .port_rst  (port_rst)
   );
 
   west_port u_west (
     .clk            (clk),
     .core_rst       (core_rst),
+    .port_rst       (port_rst),
     .scan_en        (scan_en),
     .west_valid     (west_valid),
     .west_ready     (west_ready),
@@ -329,9 +329,6 @@ module ide_bridge #(
     .result_buffer      (result_buffer),
     .result_index       (result_index),
     .result_blocks      (result_blocks),
-    .soon_valid         (soon_valid),
-    .soon_buffer        (soon_buffer),
-    .soon_index         (soon_index),
     .mask_valid         (mask_valid),
     .mask_entry         (mask_entry),
     .mask_value         (mask_value),
@@ -366,6 +363,7 @@ module ide_bridge #(
   ) u_packer (
     .clk               (clk),
     .rst               (core_rst),
+    .port_rst          (port_rst),
     .scan_en           (scan_en),
     .line_pop          (line_pop),
     .line_slot         (line_slot),
@@ -387,9 +385,6 @@ module ide_bridge #(
     .result_buffer     (result_buffer),
     .result_index      (result_index),
     .result_blocks     (result_blocks),
-    .soon_valid        (soon_valid),
-    .soon_buffer       (soon_buffer),
-    .soon_index        (soon_index),
     .mask_valid        (mask_valid),
     .mask_entry        (mask_entry),
     .mask_value        (mask_value),

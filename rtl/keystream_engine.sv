@@ -29,9 +29,6 @@ module keystream_engine #(
   output logic                 result_buffer,
   output logic [1:0]           result_index,
   output logic [LANES*128-1:0] result_blocks,
-  output logic                 soon_valid,
-  output logic                 soon_buffer,
-  output logic [1:0]           soon_index,
   output logic [2:0]           mask_valid,     // 0 own mask, 1 carried mask from a finishing job, 2 carried mask copied
   output logic [2:0][1:0]      mask_entry,
   output logic [2:0][95:0]     mask_value,
@@ -324,9 +321,6 @@ module keystream_engine #(
   assign result_valid = finish_valid && finish_kind == JOB_DATA;
   assign result_buffer = finish_buffer;
   assign result_index = finish_index;
-  assign soon_valid = finishing && slot_kind[phase] == JOB_DATA;
-  assign soon_buffer = slot_buffer[phase];
-  assign soon_index = slot_index[phase];
 
   assign h_write = finish_valid && finish_kind == JOB_HASH;
   assign h_write_stream = finish_stream;

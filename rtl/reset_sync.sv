@@ -4,7 +4,8 @@ module reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic clear_n,   // asynchronous assertion, release on clk
-  output logic core_rst
+  output logic core_rst,
+  output logic port_rst    // copy of core_rst for the port gates alone
 );
 
   logic sync_first;
@@ -26,6 +27,7 @@ module reset_sync (
   assign clear_n = test_mode ? rst_n : sync_second;
 
   // RELEASE REGISTERS
+  // port_rst duplicates core_rst so that the port gates sit next to their own register, away from the reset tree.
   // The set is live only in test mode. In functional operation core_rst then changes on clk edges
   // alone, and the set pin keeps both flops out of the scan chains.
   assign test_reset_n = rst_n || !test_mode;
@@ -34,9 +36,11 @@ module reset_sync (
     if (!test_reset_n) begin
       release_first <= 1'b0;
       core_rst <= 1'b1;
+      port_rst <= 1'b1;
     end else begin
       release_first <= clear_n;
       core_rst <= !release_first;
+      port_rst <= !release_first;
     end
   end
 

@@ -2,6 +2,7 @@
 module west_port (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         west_valid,
   output logic         west_ready,
@@ -51,7 +52,7 @@ module west_port (
   // The ready flop is always the inverse of skid_valid. It is kept apart so that the port output
   // does not hang on the skid select, which fans out to every bit of the port register. It resets
   // high, so west_ready rises in the first cycle after core_rst falls.
-  assign west_ready = ready && !core_rst;
+  assign west_ready = ready && !port_rst;
   assign accept = west_valid && west_ready;
   assign advance = !port_valid || !port_stall;
   assign port_load = advance && (skid_valid || accept);
