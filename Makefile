@@ -62,6 +62,9 @@ place: detail_place
 		> $(BUILD)/detail_place/cell_counts.txt
 	cat $(BUILD)/detail_place/cell_counts.txt $(BUILD)/detail_place/timing.txt
 
+# Clock tree, routing, finish and views
+include tools/backend.mk
+
 # CONGESTION
 $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl flow/common.tcl flow/settings.tcl
 	$(call picture,flow/congestion_image.tcl,$(BUILD)/global_route/congestion_image.log)
@@ -97,6 +100,6 @@ ci: bench place equivalence early check_floorplan check_floorplan_refuses
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn taps scan_swap global_place scan_stitch detail_place \
-		global_route check_netlist equivalence signoff_early signoff_bench)
+		global_route check_netlist equivalence signoff_early signoff_bench cts route eco finish views checks)
 
 FORCE:

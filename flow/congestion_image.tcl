@@ -34,6 +34,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set margin 20.0
 save_image -area [list [expr {$store_left - $margin}] [expr {$store_bottom - $margin}] \
-    [expr {$store_right + $margin}] [um [$die yMax]]] -width 1200 \
+    [expr {$store_right + $margin}] [um [$die yMax]]] -width 400 \
     [file normalize $build/global_route/congestion_store.png]
 exit

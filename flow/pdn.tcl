@@ -17,8 +17,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # BUMP LATTICE
 # The lattice is centred on the die. A bump's rail alternates along both axes, so each rail sits on a diagonal lattice.
-set columns [expr {max(1, int($die_width / $bump_pitch))}]
-set rows [expr {max(1, int($die_height / $bump_pitch))}]
+set columns [expr {max(1, round($die_width / $bump_pitch))}]
+set rows [expr {max(1, round($die_height / $bump_pitch))}]
 set bump_xs {}
 for {set i 0} {$i < $columns} {incr i} {
     lappend bump_xs [expr {$die_width / 2.0 + $bump_pitch * ($i - ($columns - 1) / 2.0)}]

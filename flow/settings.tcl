@@ -12,8 +12,8 @@ set aspect_ratio 0.5
 set core_margin 2.16
 set macro_halo 1.08
 set macro_rows_min 14.0
-set west_units {u_west u_sequencer u_test}
-set engine_units {u_engine u_key_expand}
+set west_units {u_west u_merger u_sequencer u_test u_reset}
+set engine_units {u_engine u_key_unit}
 set store_instances {u_line_data_ u_line_valid}
 set round_key_instances {u_round_key_hi u_round_key_lo}
 set hash_key_instance u_hash_key
