@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ide_bridge.toml
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
+.PHONY: model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
 	early check_floorplan check_floorplan_refuses bench ci clean FORCE
 
 all: place
@@ -97,6 +97,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 ci: bench place equivalence early check_floorplan check_floorplan_refuses
+
+# PROTOCOL MODELS
+# Outside CI: the two ordering models and their broken variants take about ten minutes.
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C model run negative
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn taps scan_swap global_place scan_stitch detail_place \
