@@ -1,12 +1,18 @@
 # CLOCK TREE
+# Only the stronger buffers build the tree. Gated branches that cross the line store get wires that the estimates
+# miss, and weak buffers on them gave 150 ps slews once routed.
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_slew 50
 
 # REPAIR
-set hold_margin 10
+# The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by
+# only a few ps, so a larger margin here buys a delay cell for almost every scan flop.
+set hold_margin 3
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # CLOCK TREE CHECK
 # Skew is held to 5% of the period. The insertion delay bound keeps the tree near the 300 ps that a BUFx12 tree on

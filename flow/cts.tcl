@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_clock_pins] macro clock pins taken off their nets"
 
 # TREES
-clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none
 
 # ROOT
 # The builder puts the root at the middle of its sinks. It is moved to the core centre, below the clock pin at the
@@ -198,7 +198,11 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_timing -setup
+# Hold repair may take the kit's delay cells, which the layout bars elsewhere, since one of them does the work of
+# several buffers on the scan paths.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_layout_dont_use
 detailed_placement
 check_placement -verbose
 global_connect

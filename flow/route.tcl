@@ -10,6 +10,12 @@ file mkdir $build/route
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/route/congestion.rpt
+
+# CLOCK TREE ON GLOBAL ROUTES
+# The tree was balanced on placement estimates. Branches that cross the macros come out later on their global routes,
+# so the tree is evened out again before the data paths are repaired.
+estimate_parasitics -global_routing
+repair_clock_tree -max_skew $clock_max_skew -no_timing
 estimate_parasitics -global_routing
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
     [total_negative_slack -max] [worst_slack -min -scene fast]]
@@ -18,7 +24,11 @@ puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at 
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Hold repair may take the kit's delay cells, which the layout bars elsewhere, since one of them does the work of
+# several buffers on the scan paths.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_layout_dont_use
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -26,7 +36,7 @@ puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast
     [total_negative_slack -max] [worst_slack -min -scene fast]]
 
 # ANTENNAS
-# The kit states no antenna rules, so the check finds nothing; it runs to show that.
+# The kit states no antenna rules, so the check finds nothing, and it runs to show that.
 check_antennas -report_file $build/route/antenna_global.rpt
 
 # DETAILED ROUTE
