@@ -17,7 +17,7 @@ all: place
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # Each stage reruns when the content of its inputs changes, not their dates.
-stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).$$$$ && { cmp -s $(1).$$$$ $(1) || mv $(1).$$$$ $(1); } && rm -f $(1).$$$$
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: $(DESIGN_JSON) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts flow/settings.tcl FORCE
