@@ -1,10 +1,5 @@
-include = "signoff/ide_bridge.limits.toml"
+include = ["signoff/ide_bridge.limits.toml", "signoff/ide_bridge.layout.toml"]
 design = "design.json"
-
-[files]
-synth = "build/synth/ide_bridge.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
 
 # MODES
 [[mode]]
