@@ -446,11 +446,15 @@ module egress_packer #(
       send_buffer <= 1'b0;
       send_entry <= 2'd0;
       east_valid_register <= 1'b0;
+      east_first <= 1'b0;
+      east_last <= 1'b0;
     end else begin
       if (east_load) begin
         east_valid_register <= east_fill;
       end
       if (east_fill) begin
+        east_first <= send_state == SEND_HEADER;
+        east_last <= send_state == SEND_MAC;
         case (send_state)
           SEND_HEADER: send_state <= SEND_FIRST;
           SEND_FIRST:  send_state <= SEND_SECOND;
@@ -473,8 +477,6 @@ module egress_packer #(
         SEND_SECOND: east_data <= {buffer_block[send_buffer][3], buffer_block[send_buffer][2]};
         default:     east_data <= mac_beat;
       endcase
-      east_first <= send_state == SEND_HEADER;
-      east_last <= send_state == SEND_MAC;
     end
   end
 
