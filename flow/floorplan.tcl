@@ -89,8 +89,17 @@ proc size_of {inst} {
 
 proc grid {value} { expr {round($value * $::dbu) / double($::dbu)} }
 
+# Every macro pin is on M4, 0.012 um plus a whole number of M4 pitches above the macro origin, so an origin on a multiple of
+# the M4 pitch puts every pin on a track. A macro is moved down onto that grid, never outward.
+set track_pitch [expr {[[[$block getTech] findLayer M4] getPitch] / double($dbu)}]
+
+proc on_tracks {value} {
+    expr {floor($value / $::track_pitch + 1e-6) * $::track_pitch}
+}
+
 proc put_macro {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list [grid $x] [grid $y]] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list [grid $x] [grid [on_tracks $y]]] \
+        -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
@@ -103,7 +112,8 @@ if {![string match *$hash_key_instance* [$hash_key getName]]} {
 }
 lassign [size_of $hash_key] hash_width hash_height
 set hash_x [expr {$core_x1 - $hash_width}]
-put_macro $hash_key $hash_x $core_y0 R0
+set hash_y [expr {[on_tracks $core_y0] < $core_y0 ? [on_tracks $core_y0] + $track_pitch : $core_y0}]
+put_macro $hash_key $hash_x $hash_y R0
 
 # Line store in three columns of three, flush with the north edge. The two western columns face each other across one
 # pin channel, and the third turns its back to them and faces the packer across the channel west of the GHASH macro.
@@ -124,16 +134,20 @@ if {[llength $store] != 9} {
     error "line store has [llength $store] macros, not 9"
 }
 lassign [size_of [lindex $store 0]] store_width store_height
+
+# Stacked macros stand a whole number of M4 pitches apart, with a gap of more than one pitch: their M4 obstructions reach
+# their edges, and the gap must keep M4's wide-metal spacing of 0.072 um.
+set store_pitch [expr {(floor($store_height / $track_pitch + 1e-6) + 2) * $track_pitch}]
 set column_east_x [expr {$hash_x - $channel - $store_width}]
 set column_middle_x [expr {$column_east_x - $store_width}]
 set column_west_x [expr {$column_middle_x - $channel - $store_width}]
 set columns [list [list $column_west_x MY] [list $column_middle_x R0] [list $column_east_x MY]]
 for {set index 0} {$index < 9} {incr index} {
     lassign [lindex $columns [expr {$index / 3}]] x orientation
-    set y [expr {$core_y1 - ($index % 3 + 1) * $store_height}]
+    set y [expr {[on_tracks [expr {$core_y1 - $store_height}]] - ($index % 3) * $store_pitch}]
     put_macro [lindex $store $index] $x $y $orientation
 }
-set store_south_y [expr {$core_y1 - 3 * $store_height}]
+set store_south_y [expr {[on_tracks [expr {$core_y1 - $store_height}]] - 2 * $store_pitch}]
 if {$store_south_y - $core_y0 < $macro_rows_min + $macro_halo} {
     error "rows south of the line store are only [expr {$store_south_y - $core_y0}] um"
 }
