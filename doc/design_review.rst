@@ -35,10 +35,10 @@ DR-9      Reset and the crossings: ports high at the edge after     medium   Por
                                                                              reset and reports the run as aborted.
 DR-10     At LANES = 1 a background mask job holds a slot and a     medium   No job runs ahead of its line.                  ``latency`` (line sent 0 to 30 cycles after
           lone line takes 55 cycles.                                                                                         the previous line's last beat)
-DR-11     The cell estimate was low, so the sizing rule would pick  high     Estimates corrected; the first synthesis counts runs/ record of the first synthesis
+DR-11     The cell estimate was low, so the sizing rule would pick  high     Estimates corrected; the first synthesis counts ``runs/r01_r02_lane_count.rst``
           the wrong lane count.                                              cells by unit and sets LANES.
-DR-12     The line store blocks east-west routing.                  medium   The store is flush with the north edge, two     global route of the first floorplan, with
-                                                                             columns share a pin channel, buses run south of its overflow picture in runs/
+DR-12     The line store blocks east-west routing.                  medium   The store is flush with the north edge, two     ``runs/r03_r04_placement_and_global_route.rst``
+                                                                             columns share a pin channel, buses run south of with its overflow picture
                                                                              it.
 SR-1      A store right after a KEY packet is dropped, because the  high     The merger takes nothing behind a KEY packet    ``config`` (KEY for idle stream 3, then a
           stream is unkeyed while H is computed.                             until the stream is keyed again.                store in the next transfer)
