@@ -196,6 +196,9 @@ repair_clock_tree -max_skew $clock_max_skew -no_timing
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+# scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
+# released here, so that the shift mode's scan_en paths are repaired with the rest.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup
 # Hold repair may take the kit's delay cells, which the layout bars elsewhere, since one of them does the work of

@@ -7,6 +7,10 @@ set_layout_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $build/route
 
+# scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
+# released here, so that the shift mode's scan_en paths are repaired with the rest.
+unset_case_analysis [get_ports scan_en]
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/route/congestion.rpt
