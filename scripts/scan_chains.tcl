@@ -35,7 +35,7 @@ proc scan_loads {net} {
             }
             if {[regexp {^(BUFx|HB\dx)} $master_name]} {
                 set flip 0
-            } elseif {[regexp {^INVx} $master_name]} {
+            } elseif {[regexp {^(INVx|CKINVDCx)} $master_name]} {
                 set flip 1
             } else {
                 continue
