@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build/cts
 
+# PORT BUFFERS
+# Every port gets a buffer of its own between it and the logic, which the later repairs keep. buffer_ports leaves out
+# the ports that the functional SDC holds by case analysis, so scan_en and test_mode are released for it and the
+# constraints are read again. An input that is still bare after the repairs is buffered by hand further down.
+set_opt_config -keep_port_buffers 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+read_constraints
+detailed_placement
+
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -206,6 +216,24 @@ repair_timing -setup
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_layout_dont_use
+
+# The repairs take the buffer off jtag_trst_n, whose only loads are asynchronous resets. Such a port gets one by hand,
+# under dont_touch so that later repairs keep it.
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUFx|HB\dx)} [[[$iterm getInst] getMaster] getName]]} {
+            set name [string map {[ _ ] _} [$bterm getName]]
+            set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_port_buffer \
+                -buffer_name ${name}_input -net_name ${name}_input]
+            set_dont_touch [get_cells [$buffer getName]]
+            puts "[$bterm getName] bare after the repairs, buffered by [$buffer getName]"
+            break
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 global_connect
