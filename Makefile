@@ -93,8 +93,11 @@ check_floorplan_refuses: detail_place
 		--limits signoff/ide_bridge.limits.toml > $(BUILD)/detail_place/moved_pin.txt
 	grep 'east_first .* left edge' $(BUILD)/detail_place/moved_pin.txt
 
+# The bench, its coverage and its mutants take most of CI, so sign-off gets more threads than a layout stage beside it.
+SIGNOFF_THREADS := 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 ci: bench place equivalence early check_floorplan check_floorplan_refuses
 
