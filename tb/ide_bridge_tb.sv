@@ -1094,8 +1094,8 @@ module ide_bridge_tb;
       fail($sformatf("workload sent %0d lines, %0d packets left", lines, packet_log.size() - base));
       return;
     end
-    // Packets leave in a repeating pattern of intervals (a stream's lines alternate three and two jobs), so the rate
-    // is taken over a whole number of eight-line groups.
+    // Packets can leave in a repeating pattern of intervals (at two lanes a stream's lines alternate three and two
+    // jobs), so the rate is taken over a whole number of eight-line groups.
     span = 8 * ((lines - 1 - warm) / 8);
     first = packet_log[base + lines - 1 - span].header_cycle;
     last = packet_log[base + lines - 1].header_cycle;
@@ -1377,7 +1377,7 @@ module ide_bridge_tb;
     end
     flush();
 
-    // Case 1: a store to idle stream 3 in the transfer right after its key packet
+    // A store to idle stream 3 in the transfer right after its key packet
     for (int i = 0; i < 4; i++) begin
       base = packet_log.size();
       send_key(3'd3);

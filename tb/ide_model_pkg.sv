@@ -1,4 +1,3 @@
-// Reference model of the bridge's cipher: AES-256, GHASH and the GCM seal of one line.
 package ide_model_pkg;
 
   // Blocks are byte strings with byte 0 in bits 127:120, as in the AES and GCM standards.
