@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ide_bridge.toml
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
+.PHONY: picture model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
 	early check_floorplan check_floorplan_refuses bench ci clean FORCE
 
 all: place
@@ -70,6 +70,12 @@ $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/cong
 	$(call picture,flow/congestion_image.tcl,$(BUILD)/global_route/congestion_image.log)
 
 congestion: $(BUILD)/global_route/congestion.png
+
+# LAYOUT PICTURE
+$(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/layout_image.tcl flow/common.tcl flow/settings.tcl
+	$(call picture,flow/layout_image.tcl,$(BUILD)/finish/layout_image.log)
+
+picture: $(BUILD)/finish/layout.png
 
 # EQUIVALENCE
 equivalence: $(BUILD)/check_netlist/$(TOP).odb
