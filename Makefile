@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/ide_bridge.toml
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: picture model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
+.PHONY: signoff picture model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
 	early check_floorplan check_floorplan_refuses bench ci clean FORCE
 
 all: place
@@ -106,6 +106,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 ci: bench place equivalence early check_floorplan check_floorplan_refuses
+
+# SIGN-OFF
+# The whole run from the routed layout, with the project's own scripts; about an hour, outside CI.
+signoff: route views checks checks_refuse
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full
 
 # PROTOCOL MODELS
 # Outside CI: the two ordering models and their broken variants take about ten minutes.
