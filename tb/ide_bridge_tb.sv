@@ -1680,7 +1680,8 @@ module ide_bridge_tb;
         fail($sformatf("instruction %b does not act as BYPASS: sent %h, got %h", code, pattern[31:0], captured[32:0]));
     end
 
-    // Scans through the pause states, and an instruction scan with no shift, which loads the captured 0001
+    // Scans through the pause states, an instruction scan with no shift, which loads the captured 0001, and a data
+    // scan with no shift
     begin
       bit [63:0] pattern = random64();
       tap_scan(1, 4, 64'(IR_BYPASS), 2, captured);
@@ -1690,6 +1691,7 @@ module ide_bridge_tb;
       if (captured[0] != 0 || captured[32:1] != pattern[31:0])
         fail($sformatf("paused BYPASS scan: sent %h, got %h", pattern[31:0], captured[32:0]));
       tap_scan(1, 0, 0, 0, captured);
+      tap_scan(0, 0, 0, 0, captured);
       tap_scan(0, 32, 0, 11, captured);
       if (captured[31:0] != IDCODE)
         fail($sformatf("IDCODE reads %h after an instruction scan with no shift", captured[31:0]));
