@@ -66,6 +66,25 @@ Sign-off of r07
 Sign-off's clock figures were 266 ps of latency, 54.1 ps of skew, 32.7 ps of port skew and 29.4 ps of clock slew at typical.
 All three groups pass in every mode and at every corner, with +40.6 ps of setup slack and +5.4 ps of hold slack.
 
+Clock-tree trials on r07
+------------------------
+
+To bring r07's skew under the check's bound, we rebuilt the tree on the same placement with a limit on the span of each sink
+cluster (``-sink_clustering_max_diameter``) and ran route and the check again. All runs routed clean and met setup and hold.
+
+============================ ============== ====================== ==============
+Largest cluster span         clock buffers  skew at SS / TT / FF   cells
+============================ ============== ====================== ==============
+none (r07)                   about 1,300    65.9 / 48.2 / 38.6 ps  70,181
+30 um                        not counted    54.3 / 42.6 / 39.1 ps  not counted
+25 um                        2,466          54.7 / 44.3 / 41.3 ps  71,378
+20 um                        2,942          46.4 / 34.0 / 29.7 ps  70,719
+15 um                        3,838          91.9 / 61.0 / 44.8 ps  73,710
+============================ ============== ====================== ==============
+
+The skew does not fall steadily with the span, and only 20 um passed, by 0.6 ps, for twice the clock buffers. With the IR
+drop already over its limit in the whole sign-off run (r08), we kept the tree without a span limit.
+
 Open points
 -----------
 
