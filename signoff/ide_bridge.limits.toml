@@ -78,3 +78,8 @@ max = 70
 figure = "bench_lanes"              # the sizing parameter's range
 min = 1
 max = 3
+
+[[goal]]
+figure = "die_area_um2"             # the 2:1 outline at 53% starting utilization: 230.04 x 115.02 um at RTL freeze
+min = 26400
+max = 26460
