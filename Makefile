@@ -63,7 +63,7 @@ place: detail_place
 	cat $(BUILD)/detail_place/cell_counts.txt $(BUILD)/detail_place/timing.txt
 
 # Clock tree, routing, finish and views
-include tools/backend.mk
+include flow/backend.mk
 
 # CONGESTION
 $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl flow/common.tcl flow/settings.tcl

@@ -1,7 +1,4 @@
-# TOOLS
-POPPY ?= poppy
-
-BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl tools/backend.mk
+BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl flow/backend.mk
 VIEW_CORNERS := slow typical fast
 
 .PHONY: cts route finish views eco checks checks_refuse
@@ -50,10 +47,6 @@ MACRO_MODELS := $(wildcard rtl/models/*.sv)
 $(BUILD)/checks/cells_%.v: $(CELL_MODEL_FILES) scripts/cell_models
 	mkdir -p $(@D)
 	scripts/cell_models $* $@ $(CELL_MODEL_FILES)
-
-# $(1) file list, $(2) testbench top, $(3) plusargs, $(4) log
-simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3) > $(4) 2>&1 \
-	|| { tail -20 $(4); exit 1; }; tail -2 $(4)
 
 # $(1) file list, $(2) netlist, $(3) testbench
 netlist_files = printf '%s\n' $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v $(MACRO_MODELS) $(2) $(3) > $(1)
