@@ -69,3 +69,10 @@ LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_,\
 
 # LOG CHECKS
 refuse_lines = if grep -E '$(2)' $(1); then echo "$(1): the lines above stop the flow"; exit 1; fi
+
+# SIMULATION
+POPPY ?= poppy
+
+# $(1) file list, $(2) testbench top, $(3) plusargs, $(4) log
+simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3) > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }; tail -2 $(4)
