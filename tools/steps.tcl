@@ -1,0 +1,30 @@
+# LAYOUT STEPS OF THE ROUTER'S OWN
+# The stage scripts in flow/ keep to OpenROAD's commands; these steps have no OpenROAD equivalent and are called there
+# by the names below.
+
+# Evens out the clock tree on the current wire estimates, judged by skew alone.
+proc balance_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew -no_timing
+}
+
+# Evens out the routed clock tree on extracted wires and routes the changed nets again.
+proc balance_routed_clock_tree {max_skew extraction_rules drc_report} {
+    repair_clock_tree -max_skew $max_skew -judge_by skew -extract_args [list -ext_model_file $extraction_rules] \
+        -route_args [list -output_drc $drc_report]
+}
+
+# Repairs setup, hold and slew on extracted wires and routes the changed nets again.
+proc repair_routed {hold_margin extraction_rules drc_report} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+        -route_args [list -output_drc $drc_report]
+}
+
+# Opens, shorts and wires outside the die, as a count.
+proc count_wiring_faults {} {
+    check_wiring
+}
+
+# Streams the layout with the cells' GDS; cells matching allow_empty may have none.
+proc write_layout_gds {technology cell_gds allow_empty file} {
+    write_gds -tech $technology -cells $cell_gds -allow_empty $allow_empty $file
+}
