@@ -1,6 +1,7 @@
 // Runs GHASH over one line at a time under its stream's hash subkey and keeps the subkeys in their macro.
 module ghash_unit (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         line_start,
   input  logic [2:0]   line_stream,
@@ -43,6 +44,7 @@ module ghash_unit (
   // key is loaded only while the bridge is empty.
   sram_64x256_wrap u_hash_key (
     .clk         (clk),
+    .test_enable (scan_en),
     .enable      (h_write || line_start),
     .write       (h_write),
     .addr        ({3'd0, h_write ? h_write_stream : line_stream}),

@@ -231,6 +231,7 @@ module ide_bridge #(
 
   line_store u_line_store (
     .clk               (clk),
+    .scan_en           (scan_en),
     .write_enable      (write_enable),
     .write_slot        (write_slot),
     .write_half        (write_half),
@@ -337,6 +338,7 @@ module ide_bridge #(
 
   ghash_unit u_ghash (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (core_rst),
     .line_start     (ghash_start),
     .line_stream    (ghash_stream),

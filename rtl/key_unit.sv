@@ -83,6 +83,7 @@ module key_unit (
 
   sram_128x64_wrap u_round_key_hi (
     .clk         (clk),
+    .test_enable (scan_en),
     .enable      (macro_enable),
     .write       (round_key_valid),
     .addr        (macro_addr),
@@ -99,6 +100,7 @@ module key_unit (
 
   sram_128x64_wrap u_round_key_lo (
     .clk         (clk),
+    .test_enable (scan_en),
     .enable      (macro_enable),
     .write       (round_key_valid),
     .addr        (macro_addr),

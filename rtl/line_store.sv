@@ -1,6 +1,7 @@
 // Line data and byte-valid macros, addressed by slot.
 module line_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [5:0]   write_slot,
   input  logic         write_half,
@@ -38,6 +39,7 @@ module line_store (
   // Macro k holds line bytes 8k to 8k+7, so a store half writes four macros.
   regfile_64x64_wrap u_line_data_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (low_write),
     .write_addr   (write_slot),
     .write_data   (write_data[63:0]),
@@ -56,6 +58,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (low_write),
     .write_addr   (write_slot),
     .write_data   (write_data[127:64]),
@@ -74,6 +77,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (low_write),
     .write_addr   (write_slot),
     .write_data   (write_data[191:128]),
@@ -92,6 +96,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (low_write),
     .write_addr   (write_slot),
     .write_data   (write_data[255:192]),
@@ -110,6 +115,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_4 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (high_write),
     .write_addr   (write_slot),
     .write_data   (write_data[63:0]),
@@ -128,6 +134,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_5 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (high_write),
     .write_addr   (write_slot),
     .write_data   (write_data[127:64]),
@@ -146,6 +153,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_6 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (high_write),
     .write_addr   (write_slot),
     .write_data   (write_data[191:128]),
@@ -164,6 +172,7 @@ module line_store (
 
   regfile_64x64_wrap u_line_data_7 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (high_write),
     .write_addr   (write_slot),
     .write_data   (write_data[255:192]),
@@ -184,6 +193,7 @@ module line_store (
   // The whole word is written on every store, so a reused slot keeps no valid bit of its last line.
   regfile_64x64_wrap u_line_valid (
     .clk          (clk),
+    .test_enable  (scan_en),
     .write_enable (write_enable),
     .write_addr   (write_slot),
     .write_data   (write_valid_word),

@@ -1,6 +1,7 @@
 // Two-port 64x64 register file with its BIST access and read check.
 module regfile_64x64_wrap (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [5:0]  write_addr,
   input  logic [63:0] write_data,
@@ -24,6 +25,8 @@ module regfile_64x64_wrap (
   logic [5:0]  macro_read_addr;
   logic [63:0] macro_write_data;
   logic [63:0] macro_write_mask;
+  logic        write_clk;
+  logic        read_clk;
   logic        check;
   logic        expected;
 
@@ -37,10 +40,27 @@ module regfile_64x64_wrap (
   assign macro_write_data = bist_enable ? {64{bist_data}} : write_data;
   assign macro_write_mask = bist_enable ? {64{1'b1}} : write_mask;
 
+  // MACRO CLOCKS
+  // Each port is clocked only in cycles that access it. The macro's Liberty counts its internal power on every clock
+  // edge, and the line store is read or written a few cycles in each line's 70.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   // MACRO
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (macro_write),
     .ren_in    (macro_read),
     .waddr_in  (macro_write_addr),

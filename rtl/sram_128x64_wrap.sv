@@ -1,6 +1,7 @@
 // Single-port 128x64 SRAM with its BIST access and read check.
 module sram_128x64_wrap (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  addr,
@@ -19,6 +20,7 @@ module sram_128x64_wrap (
   logic        macro_write;
   logic [6:0]  macro_addr;
   logic [63:0] macro_write_data;
+  logic        macro_clk;
   logic        check;
   logic        expected;
 
@@ -28,9 +30,18 @@ module sram_128x64_wrap (
   assign macro_addr = bist_enable ? bist_addr : addr;
   assign macro_write_data = bist_enable ? {64{bist_data}} : write_data;
 
+  // MACRO CLOCK
+  // The macro is clocked only in cycles that access it, since its Liberty counts its internal power on every edge.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_addr),

@@ -1,6 +1,7 @@
 // Single-port 64x256 SRAM with its BIST access and read check.
 module sram_64x256_wrap (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   addr,
@@ -20,6 +21,7 @@ module sram_64x256_wrap (
   logic         macro_write;
   logic [5:0]   macro_addr;
   logic [255:0] macro_write_data;
+  logic         macro_clk;
   logic         check;
   logic         expected;
 
@@ -31,9 +33,18 @@ module sram_64x256_wrap (
   assign macro_addr = bist_enable ? bist_addr[5:0] : addr;
   assign macro_write_data = bist_enable ? {256{bist_data}} : write_data;
 
+  // MACRO CLOCK
+  // The macro is clocked only in cycles that access it, since its Liberty counts its internal power on every edge.
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_addr),
