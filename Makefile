@@ -34,7 +34,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/$(TOP).v
 
 # LAYOUT
-LAYOUT_INPUTS := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
+LAYOUT_INPUTS := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk tools/steps.tcl
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(LAYOUT_INPUTS) FORCE

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/steps.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)

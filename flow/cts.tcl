@@ -21,24 +21,52 @@ detailed_placement
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# MACRO CLOCK PINS
-# The tree builder gives macros a tree of their own, clocked well before the registers. Their clock pins leave the
-# net for the build and are hung on the register tree afterwards.
-set macro_clock_pins {}
+# MACRO CLOCK GATES
+# Every macro clock pin is driven by a clock gate of its own, which is placed beside the pin. The tree builder gives
+# macros a tree of their own, clocked well before the registers, so the gates' clock inputs leave the net for the
+# build and are hung on the register tree afterwards.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        if {![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} continue
-        lappend macro_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        if {![get_property [get_pins $pin_name] is_clock]} continue
+        set gate [driver_of $net]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "$pin_name is not driven by a clock gate"
+        }
+        # A mirrored macro has its pins on its east edge.
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set gate_x [expr {double([$box xMin]) / $dbu - $macro_halo - 1.0}]
+        } else {
+            set gate_x [expr {double([$box xMax]) / $dbu + $macro_halo + 1.0}]
+        }
+        place_inst -name [$gate getName] -location [list $gate_x [expr {double($pin_y) / $dbu}]]
+        set clock_input [$gate findITerm CLK]
+        lappend macro_gates [list $gate $pin_name [[$clock_input getNet] getName]]
+        $clock_input disconnect
     }
 }
-puts "[llength $macro_clock_pins] macro clock pins taken off their nets"
+detailed_placement
+puts "[llength $macro_gates] macro clock gates placed beside their pins and taken off the clock net"
 
 # TREES
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none
+# Gated branches get as many buffer levels as the free ones (-balance_levels), so that a gate's subtree does not add
+# levels behind it and arrive late. The trunk's rule is given below, once the tree and the macro feeds stand.
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none -balance_levels
 
 # ROOT
 # The builder puts the root at the middle of its sinks. It is moved to the core centre, below the clock pin at the
@@ -100,15 +128,6 @@ proc leaf_nets {root_name} {
     dict values $leaves
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # Mean late clock arrival at the flops, which the macros are matched to.
 proc mean_flop_arrival {} {
     set sum 0.0
@@ -121,29 +140,29 @@ proc mean_flop_arrival {} {
     expr {$sum / $count}
 }
 
-# Each macro clock pin gets a buffer of its own beside it, so that its 25 fF slow no leaf's registers. The buffer is
-# fed from the net that feeds the nearest leaf buffer, or from a net further up the tree of the same polarity, whichever
-# brings the macro's clock nearest to the flops' mean arrival.
+# Each macro clock gate gets a buffer of its own beside it, so that the gate's load slows no leaf's registers. The
+# buffer is fed from the net that feeds the nearest leaf buffer, or from a net further up the tree of the same
+# polarity, and sized, whichever brings the macro pin's clock nearest to the flops' mean arrival with the slews at the
+# gate and at the pin within the limit.
 set handle [open $build/cts/macro_clocks.rpt w]
 estimate_parasitics -placement
 set target [mean_flop_arrival]
 puts $handle [format "flops' mean clock arrival %.1f ps" $target]
-foreach entry $macro_clock_pins {
-    lassign $entry iterm old_name
-    lassign [$iterm getAvgXY] found pin_x pin_y
+foreach entry $macro_gates {
+    lassign $entry gate pin_name old_name
+    lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_distance 0
     foreach net [leaf_nets $old_name] {
         set driver [driver_of $net]
         if {$driver eq ""} continue
         lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
     }
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {$best eq ""} {
         error "no register leaf behind $old_name for $pin_name"
     }
@@ -162,11 +181,32 @@ foreach entry $macro_clock_pins {
         set driver [driver_of $net]
     }
 
-    $iterm connect [lindex $feeds 0]
-    set name [string map {. _ / _} $pin_name]
-    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [[$best getMaster] getName] \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name ${name}_clock -net_name ${name}_clock]
+    set clock_input [$gate findITerm CLK]
+    $clock_input connect [lindex $feeds 0]
+    set gate_pin [$gate getName]/CLK
+    set name [string map {. _ / _} [$gate getName]]
+    set location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+    set buffer [insert_buffer -load_pins [get_pins $gate_pin] -buffer_cell [[$best getMaster] getName] \
+        -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
+
+    # The gates are weak drivers (an ICGx8DC gives 70 ps of slew into the pin's 25 fF at SS), so a buffer beside the
+    # pin drives it, the smallest that keeps the slew within the limit.
+    set pin_buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex $macro_clock_buffers 0] \
+        -location $location -buffer_name ${name}_pin -net_name ${name}_pin]
+    estimate_parasitics -placement
+    set pin_master ""
+    foreach master_name $macro_clock_buffers {
+        $pin_buffer swapMaster [[ord::get_db] findMaster $master_name]
+        estimate_parasitics -placement
+        if {[get_property [get_pins $pin_name] slew_max_rise] <= $macro_clock_slew} {
+            set pin_master $master_name
+            break
+        }
+    }
+    if {$pin_master eq ""} {
+        error "no buffer keeps the clock slew at $pin_name within $macro_clock_slew ps"
+    }
+
     set input [$buffer getFirstInput]
     set chosen ""
     foreach feed $feeds {
@@ -177,6 +217,7 @@ foreach entry $macro_clock_pins {
             $buffer swapMaster [[ord::get_db] findMaster $master_name]
             set pin [get_pins $pin_name]
             if {[get_property $pin slew_max_rise] > $macro_clock_slew} continue
+            if {[get_property [get_pins $gate_pin] slew_max_rise] > $macro_clock_slew} continue
             set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
             if {$chosen eq "" || $gap < $chosen_gap} {
                 set chosen [list $feed $master_name]
@@ -185,21 +226,67 @@ foreach entry $macro_clock_pins {
         }
     }
     if {$chosen eq ""} {
-        error "no buffer keeps the clock slew at $pin_name within $macro_clock_slew ps"
+        error "no buffer keeps the clock slew at $gate_pin within $macro_clock_slew ps"
     }
     lassign $chosen feed master_name
     $input disconnect
     $input connect $feed
     $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    puts $handle [format "%s %s fed from %s, %.1f ps from the mean, nearest leaf %s %.1f um away" $pin_name \
-        $master_name [$feed getName] $chosen_gap [$best getName] [expr {double($best_distance) / $dbu}]]
+    puts $handle [format "%s fed from %s through %s, the gate and %s, %.1f ps from the mean, nearest leaf %s %.1f um away" \
+        $pin_name [$feed getName] $master_name $pin_master $chosen_gap [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
 }
 close $handle
 
 # The added loads are evened out on the tree before the data paths are repaired.
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -no_timing
+balance_clock_tree $clock_max_skew
+
+# CLOCK TRUNK RULE
+# Tree nets that drive only tree cells (buffers, inverters and clock gates) are routed at twice the width and spacing
+# on M4 to M7, for half the resistance and room from neighbours that would couple onto them. Leaf nets keep the default
+# rule: they are short, many, and end on register pins of the default width.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+proc tree_nets {root_name} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending [list [$block findNet $root_name]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUFx|INVx|CKINVDCx|ICG)} $master_name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set trunk 0
+            }
+        }
+        lappend nets [list $net $trunk]
+    }
+    return $nets
+}
+set trunk_count 0
+foreach port {clk jtag_tck} {
+    foreach entry [tree_nets [[[$block findBTerm $port] getNet] getName]] {
+        lassign $entry net trunk
+        if {$trunk && [$net getName] ne [[[$block findBTerm $port] getNet] getName]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk_count
+        }
+    }
+}
+puts "$trunk_count clock trunk nets routed on the double rule"
 
 # REPAIR
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.

@@ -22,8 +22,7 @@ puts "eco before: $before"
 report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_before.rpt
 
 # REPAIR
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $build/eco/drc_repair.rpt]
+repair_routed $hold_margin $extraction_rules $build/eco/drc_repair.rpt
 check_antennas -report_file $build/eco/antenna.rpt
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 set handle [open $build/eco/drc.rpt]

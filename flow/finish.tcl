@@ -20,7 +20,7 @@ check_placement -verbose
 check_supplies
 
 # ROUTING CHECKS
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 detailed_route -check_only -output_drc $build/finish/drc.rpt
 set handle [open $build/finish/drc.rpt]
 set violations [regexp -all {violation type:} [read $handle]]
@@ -40,8 +40,7 @@ set cell_gds {}
 foreach vt {L SL} {
     lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty {^fake(ram|regfile)} \
-    $build/finish/ide_bridge.gds
+write_layout_gds $platform/KLayout/asap7.lyt $cell_gds {^fake(ram|regfile)} $build/finish/ide_bridge.gds
 
 # TIMING
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

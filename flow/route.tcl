@@ -19,7 +19,7 @@ global_route -congestion_report_file $build/route/congestion.rpt
 # The tree was balanced on placement estimates. Branches that cross the macros come out later on their global routes,
 # so the tree is evened out again before the data paths are repaired.
 estimate_parasitics -global_routing
-repair_clock_tree -max_skew $clock_max_skew -no_timing
+balance_clock_tree $clock_max_skew
 estimate_parasitics -global_routing
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
     [total_negative_slack -max] [worst_slack -min -scene fast]]
@@ -50,12 +50,10 @@ detailed_route -output_drc $build/route/drc.rpt
 # The tree was balanced on estimates, and the gated branches come out late once extracted. It is evened out again
 # before the data paths are repaired on extracted wires.
 set extraction_rules $platform/rcx_patterns.rules
-repair_clock_tree -max_skew $clock_max_skew -judge_by skew -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $build/route/drc_clock.rpt]
+balance_routed_clock_tree $clock_max_skew $extraction_rules $build/route/drc_clock.rpt
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $build/route/drc_repair.rpt]
+repair_routed $hold_margin $extraction_rules $build/route/drc_repair.rpt
 check_antennas -report_file $build/route/antenna.rpt
 detailed_route -check_only -output_drc $build/route/drc_final.rpt
 set handle [open $build/route/drc_final.rpt]
