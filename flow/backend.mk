@@ -29,7 +29,11 @@ route: finish
 eco: $(BUILD)/eco/$(TOP).odb
 
 # VIEWS
-# Each corner's Liberty is written in a session of its own, so that no corner's delays leak into another's view.
+# Each corner's Liberty is written in a session of its own, so that no corner's delays leak into another's view. The
+# slow session also writes the views that do not depend on the corner.
+VIEW_MODES := func shift capture mbist
+VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
+
 $(BUILD)/views/inputs.sha: $(BUILD)/finish/$(TOP).odb flow/views.tcl $(BACKEND_INPUTS) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^))
 
@@ -37,6 +41,27 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/inputs.sha
 	CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/views/views_$*.log)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+# VIEW CHECK
+.PHONY: check_views check_views_refuse
+check_views_args = --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --settings flow/settings.tcl
+
+check_views: views scripts/check_views
+	BUILD=$(BUILD) $(VIEW_PYTHON) scripts/check_views --views $(BUILD)/views $(check_views_args)
+
+# A pin moved to another edge in the abstract must fail the check. The other views are links to the real ones.
+VIEWS_REFUSE := $(BUILD)/views/refuse
+
+check_views_refuse: views scripts/check_views tests/cases/views_pin_moved.sed
+	rm -rf $(VIEWS_REFUSE)
+	mkdir -p $(VIEWS_REFUSE)
+	ln -s $(abspath $(wildcard $(BUILD)/views/$(TOP).* $(BUILD)/views/$(TOP)_*)) $(VIEWS_REFUSE)/
+	rm $(VIEWS_REFUSE)/$(TOP).lef
+	sed -f tests/cases/views_pin_moved.sed $(BUILD)/views/$(TOP).lef > $(VIEWS_REFUSE)/$(TOP).lef
+	if BUILD=$(BUILD) $(VIEW_PYTHON) scripts/check_views --views $(VIEWS_REFUSE) $(check_views_args) \
+		> $(VIEWS_REFUSE)/check_views.txt 2>&1; then echo "check_views passed a moved pin"; exit 1; fi
+	grep 'FAIL .*east_last on the east edge, west in the abstract' $(VIEWS_REFUSE)/check_views.txt
 
 # CELL MODELS
 CELL_MODEL_FILES := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
