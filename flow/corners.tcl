@@ -8,6 +8,10 @@ set clock_port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_slew 50
 
+# Clock gates are copied so that each drives registers within one leaf cluster of the tree.
+set gate_cluster_span 30.0
+set gate_cluster_sinks 48
+
 # REPAIR
 # The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by
 # only a few ps, so a larger margin here buys a delay cell for almost every scan flop.

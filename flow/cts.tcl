@@ -63,10 +63,80 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "[llength $macro_gates] macro clock gates placed beside their pins and taken off the clock net"
 
+# CLOCK GATE COPIES
+# A gate whose registers spread wider than a leaf cluster gets a subtree of its own behind it, which the builder
+# balances only coarsely: in an earlier layout such branches of the packer and merger arrived 40 to 70 ps after the
+# free registers. The registers of each such gate are split by halves along the longer side until every part is at most
+# $gate_cluster_span um wide and holds at most $gate_cluster_sinks registers, and each part gets its own copy of the gate
+# at its centre, on the same clock, enable and test enable, so that every gate drives one leaf of the tree.
+proc split_sinks {sinks span count} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1 || (max($width, $height) <= $span && [llength $sinks] <= $count)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+        [split_sinks [lrange $sorted $half end] $span $count]
+}
+
+set gate_copies 0
+set gates_split 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set macro_gate 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_gate 1
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {$macro_gate || [llength $sinks] == 0} continue
+    set parts [split_sinks $sinks $gate_cluster_span $gate_cluster_sinks]
+    set index 0
+    foreach part $parts {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+        if {$index == 0} {
+            $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        } else {
+            set copy_name [string map {. _ / _ [ _ ] _ \\ _} [$gate getName]]_copy$index
+            set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+            foreach pin_name {CLK ENA SE} {
+                [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+            }
+            set copy_net [odb::dbNet_create $block ${copy_name}_clock]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+            incr gate_copies
+        }
+        incr index
+    }
+    if {$index > 1} {
+        incr gates_split
+    }
+}
+detailed_placement
+puts "$gates_split clock gates split among their registers, with $gate_copies copies"
+
 # TREES
-# Gated branches get as many buffer levels as the free ones (-balance_levels), so that a gate's subtree does not add
-# levels behind it and arrive late. The trunk's rule is given below, once the tree and the macro feeds stand.
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none -balance_levels
+# The trunk's rule is given below, once the tree and the macro feeds stand.
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none
 
 # ROOT
 # The builder puts the root at the middle of its sinks. It is moved to the core centre, below the clock pin at the
