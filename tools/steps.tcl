@@ -28,3 +28,8 @@ proc count_wiring_faults {} {
 proc write_layout_gds {technology cell_gds allow_empty file} {
     write_gds -tech $technology -cells $cell_gds -allow_empty $allow_empty $file
 }
+
+# Has the wire estimates foretell extraction from the kit's rules, also after setRC.tcl is read again.
+proc estimate_by_extraction_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
