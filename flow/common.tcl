@@ -52,6 +52,10 @@ proc read_constraints {} {
         read_sdc $sdc
     }
     source $platform/setRC.tcl
+    # Stages from the clock tree on estimate wires by the extraction rules, which setRC.tcl would otherwise replace.
+    if {[info exists ::estimate_rules]} {
+        estimate_by_extraction_rules $::estimate_rules
+    }
 }
 
 # CELLS

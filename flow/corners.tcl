@@ -1,12 +1,13 @@
 # CLOCK TREE
 # Only the stronger buffers build the tree. Gated branches that cross the line store get wires that the estimates
 # miss, and weak buffers on them gave 150 ps slews once routed.
-set clock_wire_layer M5
 set clock_max_skew 30
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_slew 50
+# A macro clock may be fed from this many nets up the tree, since its gate and buffers come after the feed.
+set macro_feed_levels 8
 
 # Clock gates are copied so that each drives registers within one leaf cluster of the tree.
 set gate_cluster_span 30.0

@@ -17,9 +17,12 @@ buffer_ports
 read_constraints
 detailed_placement
 
-# CLOCK WIRES
-# The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
-set_wire_rc -clock -layer $clock_wire_layer
+# WIRE ESTIMATES
+# Estimates follow the extraction rules, so that the tree is balanced on the delays that the routed wires will have.
+# On the layer figures of setRC.tcl the routed tree of r13 came out 81 ps skewed against 28.5 ps at the build, with the
+# long branches east of the line store 15 to 37 ps late.
+set ::estimate_rules $platform/rcx_patterns.rules
+estimate_by_extraction_rules $::estimate_rules
 
 # MACRO CLOCK GATES
 # Every macro clock pin is driven by a clock gate of its own, which is placed beside the pin. The tree builder gives
@@ -240,7 +243,7 @@ foreach entry $macro_gates {
     set feeds {}
     set driver $best
     set inverted 0
-    while {[llength $feeds] < 4 && $driver ne ""} {
+    while {[llength $feeds] < $macro_feed_levels && $driver ne ""} {
         set master_name [[$driver getMaster] getName]
         if {![regexp {^(BUFx|INVx|CKINVDCx)} $master_name]} break
         set net [[$driver getFirstInput] getNet]
@@ -362,7 +365,6 @@ puts "$trunk_count clock trunk nets routed on the double rule"
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer $clock_wire_layer
 # scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
 # released here, so that the shift mode's scan_en paths are repaired with the rest.
 unset_case_analysis [get_ports scan_en]

@@ -4,7 +4,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners cts {slow fast}
 set_layout_dont_use
-set_wire_rc -clock -layer $clock_wire_layer
+set ::estimate_rules $platform/rcx_patterns.rules
+estimate_by_extraction_rules $::estimate_rules
 file mkdir $build/route
 
 # scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
