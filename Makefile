@@ -64,6 +64,7 @@ place: detail_place
 
 # Clock tree, routing, finish and views
 include flow/backend.mk
+include flow/ir.mk
 
 # CONGESTION
 $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl flow/common.tcl flow/settings.tcl
