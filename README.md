@@ -4,7 +4,7 @@ ide_bridge is the outbound MMIO IDE bridge of one CXL x16 root port. It merges p
 into 64-byte lines, encrypts and authenticates each line with AES-256-GCM under its stream's key, and sends it to the link
 layer as one packet of four 256-bit beats. It is built flat in ASAP7 for 1.0625 GHz, with one AES round lane and 12 SRAM macros.
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and packets in [doc/interface.rst](doc/interface.rst), the design
-review in [doc/design_review.rst](doc/design_review.rst), and the ordering models in [doc/model.rst](doc/model.rst).
+review in [doc/design_review.rst](doc/design_review.rst), the ordering models in [doc/model.rst](doc/model.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout: macros, M7 straps and clock wires](runs/layout.png)
 
