@@ -18,6 +18,7 @@ FINISH_FROM ?= route
 export FINISH_FROM
 
 $(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(TOP).odb))
+$(BUILD)/cts/inputs.sha: flow/scan_order.tcl
 $(eval $(call backend_stage,route,$(BUILD)/cts/$(TOP).odb))
 $(eval $(call backend_stage,eco,$(BUILD)/route/$(TOP).odb))
 $(eval $(call backend_stage,finish,$(BUILD)/$(FINISH_FROM)/$(TOP).odb))
@@ -112,7 +113,7 @@ check_reset_state: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/cells_L.v $(BUILD)
 # Each check must fail on an input that is known to be wrong, and say why.
 REFUSE := $(BUILD)/checks/refuse
 
-checks_refuse: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/chains.txt $(BUILD)/checks/cells_L.v \
+checks_refuse: $(BUILD)/finish/$(TOP).odb $(BUILD)/detail_place/$(TOP).odb $(BUILD)/checks/chains.txt $(BUILD)/checks/cells_L.v \
 	$(BUILD)/checks/cells_SL.v
 	mkdir -p $(REFUSE)
 	sed -f tests/cases/slvt_everywhere.sed $(BUILD)/finish/$(TOP).def > $(REFUSE)/slvt.def
@@ -134,3 +135,6 @@ checks_refuse: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/chains.txt $(BUILD)/ch
 	if ($(call simulate,$(REFUSE)/reset_state.f,reset_state_tb,,$(REFUSE)/reset_state.log)); then \
 		echo "reset_state passed an undriven east_valid"; exit 1; fi
 	grep 'reset_state: FAIL' $(REFUSE)/reset_state.log
+	if (LAYOUT=$(BUILD)/detail_place/$(TOP) $(call layout,tests/cases/scan_chain_cut.tcl,$(REFUSE)/scan_order.log)); then \
+		echo "scan_order passed a cut chain"; exit 1; fi
+	grep 'scan_order: chain .* reaches 0 scan inputs' $(REFUSE)/scan_order.log

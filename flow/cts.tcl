@@ -361,6 +361,10 @@ foreach port {clk jtag_tck} {
 }
 puts "$trunk_count clock trunk nets routed on the double rule"
 
+# SCAN ORDER
+# The chains are stitched again by clock leaf, so that a scan input is fed from a flop of the same leaf.
+source flow/scan_order.tcl
+
 # REPAIR
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
@@ -373,7 +377,7 @@ repair_timing -setup
 # Hold repair may take the kit's delay cells, which the layout bars elsewhere, since one of them does the work of
 # several buffers on the scan paths.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_layout_dont_use
 
 # The repairs take the buffer off jtag_trst_n, whose only loads are asynchronous resets. Such a port gets one by hand,

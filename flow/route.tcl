@@ -32,7 +32,7 @@ repair_timing -setup
 # Hold repair may take the kit's delay cells, which the layout bars elsewhere, since one of them does the work of
 # several buffers on the scan paths.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_layout_dont_use
 detailed_placement
 global_route -end_incremental
