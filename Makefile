@@ -73,8 +73,11 @@ $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/cong
 congestion: $(BUILD)/global_route/congestion.png
 
 # LAYOUT PICTURE
+# The picture step ends well even when its script fails, so the picture itself is looked for.
 $(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/layout_image.tcl flow/common.tcl flow/settings.tcl
+	rm -f $@
 	$(call picture,flow/layout_image.tcl,$(BUILD)/finish/layout_image.log)
+	test -s $@ || { tail -5 $(BUILD)/finish/layout_image.log; echo "$@ was not drawn"; exit 1; }
 
 picture: $(BUILD)/finish/layout.png
 
@@ -109,9 +112,16 @@ bench:
 ci: bench place equivalence early check_floorplan check_floorplan_refuses
 
 # SIGN-OFF
-# The whole run from the routed layout, with the project's own scripts; about an hour, outside CI.
-signoff: route views checks checks_refuse
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_full
+# The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
+# even when an earlier one fails, and the target fails if any of them or the sign-off run does. The run's figures go
+# to runs/signoff.csv.
+OWN_CHECKS := checks checks_refuse check_views check_views_refuse ir ir_refuse picture
+
+signoff: route views
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff_full || status=1; \
+	exit $$status
 
 # PROTOCOL MODELS
 # Outside CI: the two ordering models and their broken variants take about ten minutes.
