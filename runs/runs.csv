@@ -1,9 +1,17 @@
-run,date,commit,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
-r01,2026-12-25,96998bf,2,detail_place,0.0,0.0,,,,63705,,"first full synthesis and placement; slow corner; placement parasitics"
-r02,2026-12-25,96998bf,1,detail_place,0.0,0.0,,,,54304,,"same RTL with the package at one lane"
-r03,2026-12-25,31c12a0,1,detail_place,0.0,0.0,,,,54010,14855,"placement at one lane; slow corner; placement parasitics; equivalence and early sign-off pass"
-r04,2026-12-25,31c12a0,1,global_route,-23.0,-23.0,,0,,54010,14855,"global route of r03 without repair; overflow against physical tracks; 1251 tracks over the adjusted capacity at the line store"
-r05,2026-12-25,7c59870,1,global_route,0.0,0.0,6.0,0,stopped,65595,15792,"clock tree and global route with repair (worst setup slack +61.2 ps); detailed route stops at DRT-0073: no macro pin on an M4 track"
-r06,2026-12-25,a99f65a,1,finish,0.0,0.0,3.2,0,0,67986,15890,"tree, route and finish to GDS; setup worst +49.0 ps at SS and hold +3.2 ps at FF on extracted wires"
-r07,2026-12-25,ba1d786,1,finish,0.0,0.0,5.8,0,0,70181,16083,"r06 with a buffer on every port; skew 65.9 ps at SS"
-r08,2026-12-25,6d46ce1,1,signoff,0.0,0.0,2.5,0,0,67986,15890,"whole sign-off run on the r06 layout; figures in r08_first_whole_signoff.rst"
+run,date,commit,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,hold_cells,cells,area_um2,note
+r01,2026-12-25,96998bf,2,detail_place,0.0,0.0,,,,,63705,,first full synthesis and placement; slow corner; placement parasitics
+r02,2026-12-25,96998bf,1,detail_place,0.0,0.0,,,,,54304,,same RTL with the package at one lane
+r03,2026-12-25,31c12a0,1,detail_place,0.0,0.0,,,,,54010,14855,placement at one lane; slow corner; placement parasitics; equivalence and early sign-off pass
+r04,2026-12-25,31c12a0,1,global_route,-23.0,-23.0,,0,,,54010,14855,global route of r03 without repair; overflow against physical tracks; 1251 tracks over the adjusted capacity at the line store
+r05,2026-12-25,7c59870,1,global_route,0.0,0.0,6.0,0,stopped,,65595,15792,clock tree and global route with repair (worst setup slack +61.2 ps); detailed route stops at DRT-0073: no macro pin on an M4 track
+r06,2026-12-25,a99f65a,1,finish,0.0,0.0,3.2,0,0,12111,67986,15890,"tree, route and finish to GDS; setup worst +49.0 ps at SS and hold +3.2 ps at FF on extracted wires"
+r07,2026-12-25,ba1d786,1,finish,0.0,0.0,5.8,0,0,13718,70181,16083,r06 with a buffer on every port; skew 65.9 ps at SS
+r08,2026-12-25,6d46ce1,1,signoff,0.0,0.0,2.5,0,0,12111,67986,15890,whole sign-off run on the r06 layout; figures in r08_first_whole_signoff.rst
+r09,2026-12-26,a2f5b51,1,finish,0.0,0.0,5.3,0,0,,73415,,"macros clocked only when accessed (RTL 17d6066), macro gates hung on the tree, trunk on a double rule; skew 86.0 ps at SS; sign-off power 36.4 mW, IR 1.11%/1.25%"
+r10,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,"clock gates copied among their registers (30 um, 48); skew 81.0 ps at SS; worst setup slack +0.9 ps"
+r11,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r10 without tree balancing; skew 143.5 ps at SS
+r12b,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r10 without the trunk rule; skew 103.1 ps at SS
+r12c,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: copies and leaf clusters at 20 um; skew 82.3 ps at SS
+r14,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: estimates by the extraction rules in the tree build only; skew 84.4 ps at SS
+r15,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,67816,,estimates by the extraction rules from the tree on; skew 88.3 ps at SS; worst setup slack +14.1 ps
+r16,2026-12-26,f1f85e6,1,finish,0.0,0.0,3.0,0,0,731,59051,,"scan chains by clock leaf, hold padding only where missed; skew 64.4 ps at SS; worst setup slack +23.6 ps; 62.0% utilization"
