@@ -104,7 +104,10 @@ hash keys   fakeram7_64x256    1     single          stream          H in the up
 =========== ================== ===== =============== =============== ========================================
 
 Each macro sits behind a wrapper with the MBIST multiplexer and compare. The kit ships no usable simulation model for these
-macros, so rtl/models holds our own, with the kit's pin names.
+macros, so rtl/models holds our own, with the kit's pin names. Each wrapper clocks its macro's ports through a clock gate
+enabled by that port's own enable, BIST included, and opened by scan_en in shift. The kit's Liberty charges internal power on
+every clock edge of these macros, and the line store is accessed in a few cycles of each line's 70, so ungated clocks counted
+61.7 mW of macro power in r08 against 7.7 mW gated in r09.
 
 Macro area: 9 x 8.36 x 28.0 um = 2,107 um2, 2 x 16.72 x 21.6 um = 722 um2 and 33.25 x 46.8 um = 1,556 um2, 4,385 um2 in all.
 
@@ -147,8 +150,9 @@ Floorplan
 ---------
 
 The outline is 2:1, long from west to east, at 53% utilization (standard cells and macros over the core) at the floorplan. The
-floorplan script derives the core from the synthesized cell area and the macro area, so the size follows the netlist until RTL
-freeze. On the plan's estimate of about 57,000 cells the core is about 225 x 112 um.
+floorplan script derived the core from the synthesized cell area and the macro area until RTL freeze, and the outline is now
+fixed: a die of 230.04 x 115.02 um (26,459 um2) and a core of 225.72 x 110.70 um, 2.16 um inside it. After the tree, repair and
+routing the core is 62% full (r16).
 
 ::
 
@@ -173,6 +177,28 @@ freeze. On the plan's estimate of about 57,000 cells the core is about 225 x 112
   manufacturing grid.
 - The clock enters at the north centre, and the tree root sits at the core centre.
 
+Clock tree
+----------
+
+The tree is built by the router's builder on BUFx6f to BUFx16f, with estimates that follow the extraction rules, and is
+balanced again on global routes and on extracted wires. Trunk nets (those that drive only tree cells) are routed at twice the
+width and spacing on M4 to M7, for half the resistance and room from their neighbours; leaf nets keep the default rule. Clock
+gates whose registers spread wider than 30 um are copied, one copy for each part of at most 30 um and 48 registers, placed at
+its centre, so that every gate drives one leaf. Each macro clock gate sits beside its pin and is fed from the register tree
+with a buffer at its clock input and one at the pin, chosen so that the pin's arrival matches the registers' mean.
+
+=============================== ========================= =====================================================
+Budget                          Figure                    Reason
+=============================== ========================= =====================================================
+insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 306 ps in r16
+skew at SS, TT and FF           at most 47 ps             5% of the period; r16 has 64.4, 52.7 and 46.3 ps
+clock slew                      at most 50 ps at SS       sign-off allows 60 ps at TT
+hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the real margin
+=============================== ========================= =====================================================
+
+The setup budget of a register-to-register path is the period less 28 ps of uncertainty and the 5% derate on both clock
+branches beyond their common point, about 10 ps on a 300 ps tree whose branches part near the leaves.
+
 Power grid
 ----------
 
@@ -182,10 +208,32 @@ bumps. The specification allows 3% of static drop per rail at 1.25 times the pea
 peak power, or 16.8 mV of the typical corner's 0.7 V. The SRAMs count 1.2 mW per 64x64, 1.6 mW per 128x64 and 3.5 mW per 64x256
 macro, 17.5 mW for the twelve.
 
+=========== =========== =========== ==================================================================
+Layer       Width (um)  Pitch (um)  Role
+=========== =========== =========== ==================================================================
+M1, M2      0.018       row         rails on every row
+M5          0.12        2.16        crosses every macro and joins its M4 supply pins
+M6          0.288       4.32        core straps
+M7          0.544       8.64        core straps
+M8, M9      1.6         6.25        a VDD and a VSS strap in each pitch, centred on every bump line
+=========== =========== =========== ==================================================================
+
+The straps follow from the current. At 1.25 times the workload power of r15 (38.5 mW by ``make ir``, the macros at the
+specification's figures) each rail carries 55 mA from five bumps, 11 mA a bump. Under its 16 um pad a bump lands on about
+three M9 straps of its rail, so each strap carries about 3.7 mA, half each way, falling to nothing over the 25 um to the
+middle between bumps. M9 has about 0.36 ohm a square in the extraction rules, 0.22 ohm/um at 1.6 um, so the M9 share of the
+drop is about 1.8 mA x 0.22 ohm/um x 25 um / 2 = 5 mV. M8 and the straps below, at the finer pitches, add about as much again
+over their short spans, for about 10 mV against 21 mV allowed. ``make ir`` reads 7.1 mV (VDD) and 8.9 mV (VSS) on r15, and
+sign-off read 7.8 and 8.7 mV on r09 with the macros' Liberty power added. The macro grid joins every M4 supply pin of each
+macro through the M5 straps; the M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, which the deck's spacing
+rules need.
+
 Test
 ----
 
-- 16 scan chains of equal length, stitched by placement, shifted at 100 MHz from the south-edge pins. Clock gates are ICG cells
+- 16 scan chains of equal length (1,032 or 1,033 flops), shifted at 100 MHz from the south-edge pins. They are stitched by
+  location after placement and stitched again by clock leaf once the tree stands, so that a scan input is fed from a flop
+  on the same leaf: in r16 1,146 of 16,500 scan inputs cross leaves, and hold repair added 731 cells. Clock gates are ICG cells
   whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
 - The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. MBIST runs a March C-
   test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.
