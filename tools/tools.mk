@@ -30,8 +30,8 @@ picture = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" QT_QPA_PLATFORM=offscre
 
 # EQUIVALENCE
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with the
-# reference, the netlist and the synthesis stages one level below. The RTL reads past the end of some three-entry
-# arrays (SV-276), which the reference writes as x, so an x of the reference may take any value (golden_x: dont_care).
+# reference, the netlist and the synthesis stages one level below. An x of the reference is taken strictly: the netlist
+# must agree whatever value it holds (golden_x: free).
 # $(1) real work folder, $(2) netlist without scan outputs, $(3) file list, $(4) synthesis stages
 prove_equal = rm -rf $(1)/in && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && cp -r $(4) $(1)/in/stages && \
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) \
@@ -44,7 +44,7 @@ prove_equal = rm -rf $(1)/in && mkdir -p $(1)/in && cp $(2) $(1)/in/net.v && cp 
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'jtag_tck']"; \
 	  echo "control_rule: off"; \
