@@ -15,3 +15,5 @@ r12c,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant
 r14,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: estimates by the extraction rules in the tree build only; skew 84.4 ps at SS
 r15,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,67816,,estimates by the extraction rules from the tree on; skew 88.3 ps at SS; worst setup slack +14.1 ps
 r16,2026-12-26,f1f85e6,1,finish,0.0,0.0,3.0,0,0,731,59051,,"scan chains by clock leaf, hold padding only where missed; skew 64.4 ps at SS; worst setup slack +23.6 ps; 62.0% utilization"
+r16d,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: tree built with -max_skew 0; skew 157.7 ps at SS
+r16e,2026-12-26,f1f85e6,1,finish,0.0,0.0,-13.2,0,0,,,,trial on an uncommitted variant: root left where the builder put it; skew 79.2 ps at SS; hold missed at FF
