@@ -1,5 +1,5 @@
 Closure runs: macro power, clock tree and scan hold (r09 to r16)
-===============================================================
+================================================================
 
 These runs start from the frozen RTL (one lane) and the r07 flow, and take the misses of r08 by class: the IR drop, the
 hold cells on the scan inputs and the clock skew. Each run is ``make route`` from the placed database (tree, routing and
