@@ -13,8 +13,8 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	$$(call layout,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
 endef
 
-# The finish stage starts from the routed database, or from the ECO stage's with FINISH_FROM=eco.
-FINISH_FROM ?= route
+# The finish stage starts from the ECO stage's database, or from the routed one with FINISH_FROM=route.
+FINISH_FROM ?= eco
 export FINISH_FROM
 
 $(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(TOP).odb))

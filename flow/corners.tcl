@@ -17,6 +17,9 @@ set gate_cluster_sinks 48
 # The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by
 # only a few ps, so a larger margin here buys a delay cell for almost every scan flop.
 set hold_margin 3
+# The ECO stage on the routed database pads further, only at ends short of this margin: in r17 sign-off read hold at FF
+# 5.8 ps below the flow's figure on the round-key macros' write-data pins (-2.8 ps against +3.0 ps).
+set eco_hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # CLOCK TREE CHECK

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 # Repairs the setup, hold and slew misses that the routed database still has, on extracted wires, and routes the
-# changed nets again. The finish stage then starts from here (make FINISH_FROM=eco).
+# changed nets again. The finish stage starts from here.
 set ::clock_tree_built 1
 open_corners route {slow fast}
 set_layout_dont_use
@@ -23,7 +23,7 @@ puts "eco before: $before"
 report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_before.rpt
 
 # REPAIR
-repair_routed $hold_margin $extraction_rules $build/eco/drc_repair.rpt
+repair_routed $eco_hold_margin $extraction_rules $build/eco/drc_repair.rpt
 check_antennas -report_file $build/eco/antenna.rpt
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 set handle [open $build/eco/drc.rpt]
