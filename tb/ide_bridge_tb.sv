@@ -176,6 +176,15 @@ module ide_bridge_tb;
     if (port_checks_on && now_ps() != last_rise)
       fail($sformatf("east_valid changed at %0d ps, away from a rising clk edge", now_ps()));
 
+  longint last_tck_fall = -1;
+
+  always @(negedge jtag_tck)
+    last_tck_fall = now_ps();
+
+  always @(jtag_tdo)
+    if (port_checks_on && jtag_trst_n && now_ps() != last_tck_fall)
+      fail($sformatf("jtag_tdo changed at %0d ps, away from a falling jtag_tck edge", now_ps()));
+
   // WEST DRIVER
   class WestItem;
     bit is_config;
@@ -778,7 +787,8 @@ module ide_bridge_tb;
   endtask
 
   // One IR or DR scan from Run-Test/Idle back to it, LSB first. With pause_at > 0 the scan leaves Shift after that many
-  // bits and comes back through Exit1, Pause and Exit2; a length of 0 goes from Capture straight to Exit1.
+  // bits and comes back through Exit1, Pause and Exit2; with pause_at equal to the length it goes on from Exit2 to Update.
+  // A length of 0 goes from Capture straight to Exit1.
   task automatic tap_scan(bit ir, int length, bit [63:0] data, int pause_at, output bit [63:0] captured);
     bit tdo;
     captured = 0;
@@ -797,6 +807,11 @@ module ide_bridge_tb;
         tap_step(1, 0, tdo);
         tap_step(0, 0, tdo);
       end
+    end
+    if (length > 0 && pause_at == length) begin
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
     end
     tap_step(1, 0, tdo, 0, 1);
     tap_step(0, 0, tdo, 1);
@@ -862,6 +877,41 @@ module ide_bridge_tb;
       fail("DROPS read with its valid bit clear after 10 jtag_tck cycles");
     else if (value[15:0] < low || value[15:0] > high)
       fail($sformatf("DROPS reads %0d, expected %0d to %0d", value[15:0], low, high));
+  endtask
+
+  // The data register that a code selects, by its captured value and by the pattern bits that come out behind it. STATUS
+  // reads the given value, and DROPS, read at the earliest capture that its wait of 8 jtag_tck cycles allows, the
+  // model's count with the valid bit set.
+  task automatic check_data_register(bit [3:0] code, bit [15:0] status);
+    int length;
+    bit [63:0] value;
+    bit [63:0] pattern = random64();
+    bit [63:0] captured;
+    case (code)
+      IR_IDCODE: begin
+        length = 32;
+        value = 64'(IDCODE);
+      end
+      IR_STATUS: begin
+        length = 16;
+        value = 64'(status);
+      end
+      IR_DROPS: begin
+        length = 17;
+        value = {47'd0, 1'b1, 16'(drops)};
+      end
+      default: begin
+        length = 1;
+        value = 0;
+      end
+    endcase
+    tap_instruction(code);
+    if (code == IR_DROPS)
+      tap_idle(4);
+    tap_dr(length + 24, pattern, captured);
+    if ((captured & ((64'd1 << length) - 1)) != value || ((captured >> length) & 64'hff_ffff) != (pattern & 64'hff_ffff))
+      fail($sformatf("instruction %b: read %h, expected %0d bits of %h and then %h", code,
+                     captured & ((64'd1 << (length + 24)) - 1), length, value, pattern[23:0]));
   endtask
 
   // The west port may still take two transfers while a run holds them, so three in a row pass only after the run; then
@@ -1585,6 +1635,52 @@ module ide_bridge_tb;
       rekey_all();
   endtask
 
+  // DROPS selected in the jtag_tck cycle in which rst_n rises, after another instruction was selected during the reset.
+  // rst_n rises 5 ns into Update-IR, before the falling edge at which DROPS takes effect, and the copy must be valid at the
+  // earliest capture that the wait of 8 jtag_tck cycles allows.
+  task automatic drops_after_reset(bit [3:0] other);
+    bit [3:0] ir;
+    bit [63:0] captured;
+    flush();
+    away_from_edges();
+    rst_n = 0;
+    tap_instruction(other);
+    fork
+      tap_ir(IR_DROPS, ir);
+      begin
+        @(tap_before_update);
+        #(15.0);
+        away_from_edges();
+        release_rst();
+      end
+    join
+    tap_idle(4);
+    tap_dr(17, 0, captured);
+    if (captured[16:0] != {1'b1, 16'(drops)})
+      fail($sformatf("DROPS selected as rst_n rose, after instruction %b: read %h, expected valid and %0d", other,
+                     captured[16:0], drops));
+    wait_reset_done();
+    rekey_all_after_reset();
+  endtask
+
+  // Each case is run from one place, because the simulator copies a task into every place that calls it.
+  typedef struct {
+    bit drops_read;
+    bit core;
+    bit tap;
+    int offset;
+    bit early;
+  } crossing_t;
+
+  crossing_t crossings [$];
+  localparam bit [3:0] SELECTED_IN_RESET [2] = '{IR_STATUS, IR_BYPASS};
+
+  // An MBIST start and a DROPS request with the same resets
+  function automatic void add_crossings(bit core, bit tap, int offset, bit early);
+    crossings.push_back('{0, core, tap, offset, early});
+    crossings.push_back('{1, core, tap, offset, early});
+  endfunction
+
   task automatic test_reset();
     bit [15:0] status;
     setup_streams();
@@ -1593,11 +1689,8 @@ module ide_bridge_tb;
     traffic_timeout_percent = 50;
 
     // Each reset alone and together, at random points in traffic
-    for (int i = 0; i < 6; i++) begin
-      reset_during_traffic(1, 0, below(1000) / 97.0);
-      reset_during_traffic(0, 1, below(1000) / 97.0);
-    end
-    reset_during_traffic(1, 1, 0.37);
+    for (int i = 0; i < 13; i++)
+      reset_during_traffic(i % 2 == 0, i % 2 == 1 || i == 12, i == 12 ? 0.37 : below(1000) / 97.0);
     flush();
 
     // An MBIST run stopped by rst_n
@@ -1613,13 +1706,25 @@ module ide_bridge_tb;
       fail($sformatf("MBIST stopped by rst_n: status %h, expected aborted, not busy, not done", status));
     rekey_all_after_reset();
 
-    // An MBIST run through jtag_trst_n: it finishes, its results are gone, and the streams are unkeyed
+    // An MBIST run through jtag_trst_n goes on, STATUS reads busy and a start meanwhile is ignored. At its end the results
+    // are gone and the streams unkeyed. An east stall keeps the run in its drain for longer than the scans take.
     flush();
+    east_stall_request = 4000;
+    for (int s = 0; s < 4; s++)
+      send_line(3'(2 * s), 46'(random64()));
+    west_drain();
     mbist_start(12'h003);
     model_mbist();
     repeat (100)
       @(posedge clk);
     pulse_trst(TRST_MIN_NS);
+    read_status(status);
+    if (status != 16'h0002)
+      fail($sformatf("MBIST run across jtag_trst_n: status %h while it drains, expected busy alone", status));
+    mbist_start(12'hfff);
+    read_status(status);
+    if (status != 16'h0002)
+      fail($sformatf("MBIST run across jtag_trst_n: status %h after a start during the run, expected busy alone", status));
     wait_mbist_idle(100000, status);
     if (status[2:0] != 3'b000)
       fail($sformatf("MBIST run across jtag_trst_n: status %h at its end, expected neither done nor aborted", status));
@@ -1628,29 +1733,53 @@ module ide_bridge_tb;
     check_drops();
     rekey_all();
 
-    // Each cycle of the crossings, with each reset and both
+    // A start taken while the core is in reset waits for the reset to end, and the run then finishes
+    flush();
+    away_from_edges();
+    rst_n = 0;
+    tap_idle(4);
+    mbist_start(12'h001);
+    tap_idle(10);
+    away_from_edges();
+    release_rst();
+    wait_reset_done();
+    wait_mbist_idle(100000, status);
+    if (status != 16'h0001)
+      fail($sformatf("MBIST started while the core was in reset: status %h, expected done and no fail", status));
+    rekey_all_after_reset();
+
+    // DROPS selected as rst_n rises
+    foreach (SELECTED_IN_RESET[i])
+      drops_after_reset(SELECTED_IN_RESET[i]);
+
+    // Resets in the crossings of an MBIST start and a DROPS request: rst_n in each clk cycle from the update until the
+    // request has reached the core, jtag_trst_n and both resets in fewer cycles, early resets from a jtag_tck cycle
+    // before the update, and a few later ones
     east_mode = 0;
     traffic_timeout_percent = 0;
     for (int offset = 0; offset <= 10; offset++) begin
-      reset_in_crossing(0, 1, 0, offset);
-      reset_in_crossing(1, 1, 0, offset);
-      reset_in_crossing(0, 0, 1, offset);
-      reset_in_crossing(1, 0, 1, offset);
-      if (offset % 3 == 0) begin
-        reset_in_crossing(0, 1, 1, offset);
-        reset_in_crossing(1, 1, 1, offset);
-      end
+      add_crossings(1, 0, offset, 0);
+      add_crossings(0, 1, offset, 0);
+      if (offset % 3 == 0)
+        add_crossings(1, 1, offset, 0);
     end
     for (int offset = 0; offset <= 20; offset += 5) begin
-      reset_in_crossing(0, 1, 0, offset, 1);
-      reset_in_crossing(1, 1, 0, offset, 1);
-      reset_in_crossing(0, 0, 1, offset, 1);
-      reset_in_crossing(1, 0, 1, offset, 1);
+      add_crossings(1, 0, offset, 1);
+      add_crossings(0, 1, offset, 1);
+    end
+    for (int offset = 11; offset < 46; offset++) begin
+      crossings.push_back('{0, 1, 0, offset, 0});
+      if (offset % 2)
+        crossings.push_back('{1, 1, 0, offset, 0});
+      if (offset % 5 == 0)
+        add_crossings(0, 1, offset, 0);
     end
     for (int offset = 40; offset <= 200; offset += 40) begin
-      reset_in_crossing(1, 1, 0, offset);
-      reset_in_crossing(1, 0, 1, offset);
+      crossings.push_back('{1, 1, 0, offset, 0});
+      crossings.push_back('{1, 0, 1, offset, 0});
     end
+    foreach (crossings[i])
+      reset_in_crossing(crossings[i].drops_read, crossings[i].core, crossings[i].tap, crossings[i].offset, crossings[i].early);
     flush();
   endtask
 
@@ -1662,22 +1791,20 @@ module ide_bridge_tb;
     WestItem late;
     setup_streams();
 
-    // IDCODE after reset, BYPASS and an unused code
+    // IDCODE after reset, then every code: its data register, and a TMS reset from it, which selects IDCODE again
     tap_reset_by_tms();
     tap_dr(32, 0, captured);
     if (captured[31:0] != IDCODE)
       fail($sformatf("IDCODE reads %h after reset", captured[31:0]));
-    tap_instruction(IR_IDCODE);
-    tap_dr(32, 64'hffff_ffff, captured);
-    if (captured[31:0] != IDCODE)
-      fail($sformatf("IDCODE reads %h", captured[31:0]));
-    for (int i = 0; i < 3; i++) begin
-      bit [3:0] code = (i == 0) ? IR_BYPASS : (i == 1) ? 4'b0110 : 4'b1010;
-      bit [63:0] pattern = random64();
-      tap_instruction(code);
-      tap_dr(33, pattern, captured);
-      if (captured[0] != 0 || captured[32:1] != pattern[31:0])
-        fail($sformatf("instruction %b does not act as BYPASS: sent %h, got %h", code, pattern[31:0], captured[32:0]));
+    for (int code = 0; code < 16; code++) begin
+      if (4'(code) == IR_MBIST_START)
+        tap_instruction(IR_MBIST_START);
+      else
+        check_data_register(4'(code), 16'h0000);
+      tap_reset_by_tms();
+      tap_dr(40, random64(), captured);
+      if (captured[31:0] != IDCODE)
+        fail($sformatf("IDCODE reads %h after a TMS reset from instruction %b", captured[31:0], 4'(code)));
     end
 
     // Scans through the pause states, an instruction scan with no shift, which loads the captured 0001, and a data
@@ -1695,6 +1822,10 @@ module ide_bridge_tb;
       tap_scan(0, 32, 0, 11, captured);
       if (captured[31:0] != IDCODE)
         fail($sformatf("IDCODE reads %h after an instruction scan with no shift", captured[31:0]));
+      tap_scan(1, 4, 64'(IR_STATUS), 4, captured);
+      tap_scan(0, 40, pattern, 40, captured);
+      if (captured[15:0] != 0 || captured[39:16] != pattern[23:0])
+        fail($sformatf("STATUS loaded and read through Exit2 to Update: sent %h, got %h", pattern[23:0], captured[39:0]));
     end
 
     // A start while a run is going on is ignored, so the run lasts no longer than one on its first macros alone
@@ -1742,6 +1873,35 @@ module ide_bridge_tb;
     rekey_all();
     void'(send_store(stream, 46'(random64()), 0, random256(), 32'hffff_ffff));
     flush();
+
+    // MBIST_START is 12 bits long, and a run that names no macro still drains and unkeys
+    begin
+      bit [63:0] pattern = random64() & 64'hff_ffff;
+      bit [16:0] copy;
+      tap_instruction(IR_MBIST_START);
+      tap_dr(36, pattern, captured);
+      model_mbist();
+      if (captured[35:12] != pattern[23:0])
+        fail($sformatf("MBIST_START register: sent %h, %h came out behind 12 bits", pattern[23:0], captured[35:12]));
+      wait_mbist_done(20000, status);
+      if (status != 16'h0001)
+        fail($sformatf("MBIST run on no macro: status %h, expected done and no fail", status));
+      check_data_register(IR_STATUS, 16'h0001);
+
+      // DROPS keeps the copy taken when it was selected, and the next selection takes a new one
+      check_data_register(IR_DROPS, 0);
+      copy = {1'b1, 16'(drops)};
+      for (int i = 0; i < 3; i++)
+        void'(send_store(3'(below(8)), 46'(random64()), 0, random256(), 32'hffff_ffff));
+      west_drain();
+      repeat (20)
+        @(posedge clk);
+      tap_dr(17, 0, captured);
+      if (captured[16:0] != copy)
+        fail($sformatf("DROPS read %h without a new selection, expected the earlier copy %h", captured[16:0], copy));
+      check_data_register(IR_DROPS, 0);
+      rekey_all();
+    end
 
     // Transfers offered during a run are taken after it or held apart from it: keys and lines sent then must come out
     // intact, and the march must still pass
