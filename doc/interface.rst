@@ -209,13 +209,15 @@ MBIST_START: the 12 bits shifted in name the macros to test (a run with no bit s
 until the core takes it. The core stops taking west transfers, closes every open line and waits until the bridge is empty, as a
 drain does, runs a March C- test at ``clk`` speed on the named macros, and reports done with one fail bit per macro. After a run,
 every stream is unkeyed and must be keyed again, because the march overwrites round keys, hash subkeys and lines. Stream enables
-and counters are kept. A start while a run is pending or running is ignored.
+and counters are kept. A start while a run is pending or running is ignored. A start taken while rst_n holds the core in
+reset stays pending and runs once the core leaves reset.
 
 STATUS captures, from bit 0: ``done`` (the last run finished), ``busy`` (a request is pending or running), ``aborted`` (the last
 run was stopped by rst_n), one zero bit, then ``fail[11:0]`` in bits 15:4. Results stay until the next start or jtag_trst_n.
 
 DROPS: selecting the instruction (Update-IR) asks the core for a copy of the drop counter. Capture-DR reads ``count[15:0]`` in bits
-15:0 and a valid bit in bit 16, which is set once the copy has arrived. Wait at least 8 ``jtag_tck`` cycles after Update-IR.
+15:0 and a valid bit in bit 16, which is set once the copy has arrived. Wait at least 8 ``jtag_tck`` cycles after Update-IR
+(Update-IR to Capture-DR), counted from the rise of rst_n if the core is in reset at Update-IR.
 
 Scan
 ----
