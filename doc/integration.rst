@@ -8,7 +8,7 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r07. Figures that depend on the layout are
+The picture is drawn by ``make picture`` from the routed layout of run r18. Figures that depend on the layout are
 collected under `Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
@@ -214,35 +214,37 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout and are taken from the latest run that recorded each of them (``runs/``). Run
-r07 is the routed layout in the picture, judged by sign-off's slack, electrical and clocks checks. Run r08 is the whole
-sign-off run on the r06 layout, and r03 the placement at one lane. Figures that rest on the SRAM views are estimates.
+These figures change with each layout. They are taken from run r18, the whole ``make signoff`` of a clean checkout of
+commit d518aba, whose layout is the one in the picture (``runs/r17_r18_clean_signoff.rst``). Figures that rest on the SRAM
+views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                307 ps (r07)       224 ps (r07)       178 ps (r07)
-clk skew                           65.9 ps (r07)      48.2 ps (r07)      38.6 ps (r07)
-sign-off clock latency                                266 ps (r07)
-sign-off port skew                                    32.7 ps (r07)
-worst setup slack, estimate        +40.6 ps (r07)
-worst hold slack, estimate                                               +5.4 ps (r07)
+clk insertion delay                306 ps (r18)       226 ps (r18)       182 ps (r18)
+clk skew                           64.4 ps (r18)      52.7 ps (r18)      46.3 ps (r18)
+sign-off clock latency             269 ps (r18)       196 ps (r18)       155 ps (r18)
+sign-off port skew                 28.1 ps (r18)      25.0 ps (r18)      23.3 ps (r18)
+worst setup slack, estimate        +26.3 ps (r18)
+worst hold slack, estimate                                               +3.8 ps (r18)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
-off). The latency and port skew are sign-off's at the typical corner.
+off). The latency is sign-off's mean clock arrival at the registers, which the top balances to, and the port skew its
+spread over the port registers.
 
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         70,181 (r07)
-hold cells among them              13,718 (r07)
-synthesized cells                  50,863 (r08)
-cell and macro area                16,083 um2, 64% of the core (r07)
-scan chains                        16 chains of 1,032 and 1,033 flops (r03)
-west pins                          from y = 69.5 to 101.9 um (r07)
-east pins                          from y = 50.1 to 102.4 um (r07)
-south pins                         from x = 6.1 to 190.5 um (r07)
-power at the bench's peak          89.8 mW, of which 79.2 mW on the macros, estimate (r08)
-static IR drop at that power       VDD 2.99%, VSS 4.46% against 2.4%, estimate (r08)
+cells, taps and fill aside         59,487 (r18)
+hold cells among them              1,167 (r18)
+synthesized cells                  51,101 (r18)
+cell and macro area                15,410 um2, 62.0% of the core (r18)
+scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r18)
+west pins, centres                 from y = 70.38 to 104.65 um (r18)
+east pins, centres                 from y = 50.06 to 96.30 um (r18)
+south pins, centres                from x = 6.06 to 193.55 um (r18)
+power at the bench's peak          38.0 mW, of which 25.2 mW on the macros, estimate (r18)
+static IR drop at that power       VDD 1.12%, VSS 1.26% against 2.4%, estimate (r18)
+drop at 1.25 times, make ir        VDD 1.01%, VSS 1.26% against 3%, estimate (r18)
 ================================== ==============================================================
