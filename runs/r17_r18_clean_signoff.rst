@@ -33,6 +33,18 @@ r18::
 16 chains, the four-state reset run, the SLVT share, the views read back (``check_views``), ``make ir`` and the picture,
 and each refusal case fails as it should.
 
+Release run
+-----------
+
+After ``make signoff``, ``signoff run signoff/ide_bridge.toml --release -j 8`` ran in the same checkout of d518aba
+(55 minutes)::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ide_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It judges sign-off's checks only. Our own clock-tree check, which failed in ``make signoff``, stays open in
+``signoff/pending`` under its own key, so release 1.0 is not signed off by the project's rule.
+
 Diagnosis and fix of r17
 ------------------------
 

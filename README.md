@@ -41,6 +41,21 @@ are estimates.
 | Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass; lines 98.4%, branches 98.5%; mutants 28 of 30 and 18 of 20 | r18, d518aba |
 | Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`), final netlist by sign-off | r16 at f1f85e6, r18 |
 
+## Release 1.0
+
+Release 1.0 is commit d518aba, built in run r18 from a clean checkout with an empty `build/`: `make signoff` (58 minutes
+of which about 55 are sign-off), then `signoff run signoff/ide_bridge.toml --release`.
+
+- `signoff run --release`: **SIGNOFF PASS**, 29 checks passed (record included), nothing open; frozen, antenna, rebuilt,
+  levels and faults have nothing to judge. Setup +26.3 ps at SS, hold +3.8 ps at FF, power 38.0 mW and IR drop 1.26%
+  (estimates), sign-off clock skew 50.7 ps.
+- `make signoff`: sign-off's run passed, and every own script passed but the clock-tree check (skew 64.4 ps at SS and
+  52.7 ps at TT against 47 ps), so the target ended with an error.
+
+The release is therefore **not signed off** by the project's own rule, which asks for sign-off's pass and every own script.
+It goes out from the r18 database, with the open items below. The record is
+[runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst).
+
 ## Status
 
 Sign-off's whole run of the clean checkout r18 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
