@@ -43,8 +43,8 @@ are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit d518aba, built in run r18 from a clean checkout with an empty `build/`: `make signoff` (58 minutes
-of which about 55 are sign-off), then `signoff run signoff/ide_bridge.toml --release`.
+Release 1.0 is commit d518aba, built in run r18 from a clean checkout with an empty `build/`: `make signoff` (64 minutes,
+about 58 of them in sign-off's run), then `signoff run signoff/ide_bridge.toml --release`.
 
 - `signoff run --release`: **SIGNOFF PASS**, 29 checks passed (record included), nothing open; frozen, antenna, rebuilt,
   levels and faults have nothing to judge. Setup +26.3 ps at SS, hold +3.8 ps at FF, power 38.0 mW and IR drop 1.26%
