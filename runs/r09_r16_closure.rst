@@ -82,13 +82,16 @@ r15 (0dcb479)       and kept through the repairs                          88.3 /
 r16 (f1f85e6)       scan chains by leaf; hold padding only where missed   64.4 / 52.7 / 46.3           306         +23.6
 r16d                r16 built with ``-max_skew 0`` (no skew on purpose)   157.7 / 147.7 / 142.8        400         +5.6
 r16e                r16 with the root left where the builder put it       79.2 / 70.5 / 65.4           322         +1.8
+r16f                r16 with a skew limit of 47 ps for the builder        157.8 / 147.8 / 142.9        400         +5.5
 =================== ===================================================== ============================ =========== ===========
 
-r11, r12b, r12c, r14, r16d and r16e were trials on uncommitted variants of the flow; we kept the tree balance and the trunk
+r11, r12b, r12c, r14, r16d, r16e and r16f were trials on uncommitted variants of the flow; we kept the tree balance and the trunk
 rule, which each took 20 to 60 ps off, and kept the copies at 30 um. The builder's help says that ``-max_skew 0`` builds no
 skew on purpose and keeps timing repair off the tree; on this design it left the tree 158 ps skewed. The root is moved from
 the middle of its sinks to the core centre after the build; leaving it where the builder put it gave 79 ps and missed hold
-at FF by 13 ps. Small changes move the routed skew by 15 ps either way. The builder's ``-balance_levels`` changed nothing in this
+at FF by 13 ps. The builder reports that it keeps 41 ps back for routing, more than the 30 ps limit it is given
+(``CTS-0911``); given 47 ps it built the same 158 ps tree as with no limit on purpose. Small changes move the routed skew
+by 15 ps either way. The builder's ``-balance_levels`` changed nothing in this
 router and was taken out. The own check still fails at SS and TT in r16: the latest registers are the GHASH core's (306 ps) and
 the earliest the sequencer's queue (259 ps late arrival, 242 ps early). The tree is 31 ps at the build and 46.7 ps after the
 tree stage's repairs, and routing adds the rest; we have not found which part of the routed tree adds it.

@@ -17,6 +17,7 @@ r15,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,67816,,estimates by the extraction
 r16,2026-12-26,f1f85e6,1,finish,0.0,0.0,3.0,0,0,731,59051,,"scan chains by clock leaf, hold padding only where missed; skew 64.4 ps at SS; worst setup slack +23.6 ps; 62.0% utilization"
 r16d,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: tree built with -max_skew 0; skew 157.7 ps at SS
 r16e,2026-12-26,f1f85e6,1,finish,0.0,0.0,-13.2,0,0,,,,trial on an uncommitted variant: root left where the builder put it; skew 79.2 ps at SS; hold missed at FF
+r16f,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: builder skew limit 47 ps; skew 157.8 ps at SS
 r17,2026-12-26,0832dfd,1,signoff,0.0,0.0,-2.8,0,0,731,59051,15378,clean-checkout make signoff; SIGNOFF FAIL on hold at FF (44 round-key SRAM pins); own skew check 64.4 ps at SS
 r18,2026-12-26,d518aba,1,signoff,0.0,0.0,3.8,0,0,1167,59487,15410,clean-checkout make signoff with the ECO stage; SIGNOFF PASS; setup +26.3 ps; own skew check 64.4 / 52.7 / 46.3 ps fails at SS and TT
 r18,2026-12-26,d518aba,1,release,0.0,0.0,3.8,0,0,1167,59487,15410,"signoff run --release on the r18 checkout: SIGNOFF PASS, 29 checks; release 1.0"
