@@ -109,6 +109,33 @@ check_reset_state: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/cells_L.v $(BUILD)
 	$(call netlist_files,$(BUILD)/checks/reset_state.f,$(BUILD)/finish/$(TOP).v,tb/reset_state_tb.sv)
 	$(call simulate,$(BUILD)/checks/reset_state.f,reset_state_tb,,$(BUILD)/checks/reset_state.log)
 
+# CLOCK TREE BY STAGE
+# The clk tree on the database of each step from the tree's build to the finish, each on the wires of its step.
+CLOCK_STEPS := cts/steps/build:placement cts/steps/balance:placement cts/$(TOP):placement \
+	route/steps/global:global_routing route/steps/detailed:routed route/steps/balance:routed route/$(TOP):routed \
+	eco/$(TOP):routed finish/$(TOP):spef
+CLOCK_STAGES := $(BUILD)/checks/clock_stages
+
+.PHONY: clock_stages clock_stages_refuse
+clock_stages: $(BUILD)/finish/$(TOP).odb scripts/clock_stage.tcl scripts/clock_stages.py
+	rm -rf $(CLOCK_STAGES)
+	mkdir -p $(CLOCK_STAGES)
+	status=0; reports=; pids=; for step in $(CLOCK_STEPS); do \
+		layout=$${step%%:*}; name=$$(echo $${layout} | tr / _ | sed 's/_steps_/_/; s/_$(TOP)$$//'); \
+		reports="$$reports $(CLOCK_STAGES)/$$name.txt"; \
+		(STAGE=$$name WIRES=$${step##*:} $(call check_layout,$(BUILD)/$$layout,$(CLOCK_STAGES)/$$name.txt,\
+			scripts/clock_stage.tcl,$(CLOCK_STAGES)/$$name.log)) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0 && \
+	python3 scripts/clock_stages.py $$reports > $(CLOCK_STAGES)/table.txt
+	head -20 $(CLOCK_STAGES)/table.txt
+
+# A stage report cut short must stop the tables.
+clock_stages_refuse: clock_stages tests/cases/clock_stage_cut_short.sed
+	sed -f tests/cases/clock_stage_cut_short.sed $(CLOCK_STAGES)/route.txt > $(CLOCK_STAGES)/cut_short.txt
+	if python3 scripts/clock_stages.py $(CLOCK_STAGES)/cts.txt $(CLOCK_STAGES)/cut_short.txt \
+		> $(CLOCK_STAGES)/refuse.txt 2>&1; then echo "clock_stages passed a report cut short"; exit 1; fi
+	grep 'clock_stages: .*cut_short.txt is cut short' $(CLOCK_STAGES)/refuse.txt
+
 # NEGATIVE CASES
 # Each check must fail on an input that is known to be wrong, and say why.
 REFUSE := $(BUILD)/checks/refuse

@@ -37,6 +37,13 @@ proc open_stage {stage} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# A step inside a stage is kept for the clock tree's tables (scripts/clock_stage.tcl).
+proc save_step {stage step} {
+    global build
+    file mkdir $build/$stage/steps
+    write_db $build/$stage/steps/$step.odb
+}
+
 proc save_stage {stage} {
     global build
     file mkdir $build/$stage

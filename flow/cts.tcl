@@ -152,6 +152,8 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     }
 }
 
+save_step cts build
+
 # SMALL TREES
 # The builder may leave a clock of a few registers on its port net, with no buffer at all.
 foreach port {clk jtag_tck} {
@@ -315,6 +317,7 @@ close $handle
 detailed_placement
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
+save_step cts balance
 
 # CLOCK TRUNK RULE
 # Tree nets that drive only tree cells (buffers, inverters and clock gates) are routed at twice the width and spacing

@@ -36,6 +36,8 @@ repair_hold $hold_margin
 set_layout_dont_use
 detailed_placement
 global_route -end_incremental
+save_step route global
+write_guides $build/route/steps/global.guide
 estimate_parasitics -global_routing
 puts [format "repaired: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
     [total_negative_slack -max] [worst_slack -min -scene fast]]
@@ -51,7 +53,9 @@ detailed_route -output_drc $build/route/drc.rpt
 # The tree was balanced on estimates, and the gated branches come out late once extracted. It is evened out again
 # before the data paths are repaired on extracted wires.
 set extraction_rules $platform/rcx_patterns.rules
+save_step route detailed
 balance_routed_clock_tree $clock_max_skew $extraction_rules $build/route/drc_clock.rpt
+save_step route balance
 
 # REPAIR ON EXTRACTED WIRES
 repair_routed $hold_margin $extraction_rules $build/route/drc_repair.rpt
