@@ -89,11 +89,13 @@ check_slvt: $(BUILD)/finish/$(TOP).odb
 
 check_clock_tree: $(BUILD)/finish/$(TOP).odb
 	mkdir -p $(BUILD)/checks
-	status=0; for corner in $(VIEW_CORNERS); do \
-		(CORNER=$$corner $(call check_layout,$(BUILD)/finish/$(TOP),$(BUILD)/checks/clock_tree_$$corner.rpt,\
-			scripts/clock_tree.tcl,$(BUILD)/checks/clock_tree_$$corner.log)) || status=1; \
-		grep '^clock_tree:' $(BUILD)/checks/clock_tree_$$corner.log; \
-	done; exit $$status
+	status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		run=$(BUILD)/checks/clock_tree_$${corner}_$$mode; \
+		(CORNER=$$corner MODE=$$mode $(call check_layout,$(BUILD)/finish/$(TOP),$$run.rpt,scripts/clock_tree.tcl,$$run.log)) \
+			|| status=1; \
+		grep '^clock_tree:' $$run.log; \
+		grep -q "^clock_tree: PASS at $$corner in $$mode" $$run.log || status=1; \
+	done; done; exit $$status
 
 $(BUILD)/checks/chains.txt: $(BUILD)/finish/$(TOP).odb scripts/scan_chains.tcl
 	mkdir -p $(@D)
@@ -150,9 +152,16 @@ checks_refuse: $(BUILD)/finish/$(TOP).odb $(BUILD)/detail_place/$(TOP).odb $(BUI
 	cp $(BUILD)/finish/$(TOP).spef $(REFUSE)/slow_leaf.spef
 	LAYOUT=$(BUILD)/finish/$(TOP) REPORT=$(REFUSE)/slow_leaf.odb \
 		$(call layout,tests/cases/slow_clock_leaf.tcl,$(REFUSE)/slow_leaf_make.log)
-	if (CORNER=slow $(call check_layout,$(REFUSE)/slow_leaf,$(REFUSE)/clock_tree.rpt,scripts/clock_tree.tcl,\
+	if (CORNER=slow MODE=func $(call check_layout,$(REFUSE)/slow_leaf,$(REFUSE)/clock_tree.rpt,scripts/clock_tree.tcl,\
 		$(REFUSE)/clock_tree.log)); then echo "clock_tree passed a slowed leaf"; exit 1; fi
-	grep 'clock_tree: FAIL at slow' $(REFUSE)/clock_tree.log
+	grep 'clock_tree: FAIL at slow, skew' $(REFUSE)/clock_tree.log
+	cp $(BUILD)/finish/$(TOP).spef $(REFUSE)/weak_buffer.spef
+	LAYOUT=$(BUILD)/finish/$(TOP) REPORT=$(REFUSE)/weak_buffer.odb \
+		$(call layout,tests/cases/weak_clock_buffer.tcl,$(REFUSE)/weak_buffer_make.log)
+	if (CORNER=fast MODE=shift $(call check_layout,$(REFUSE)/weak_buffer,$(REFUSE)/clock_slew.rpt,scripts/clock_tree.tcl,\
+		$(REFUSE)/clock_slew.log)); then echo "clock_tree passed a weak clock buffer"; exit 1; fi
+	grep 'clock_tree: FAIL at fast in shift, clock slew' $(REFUSE)/clock_slew.log
+	grep "^slew clk  *$$(sed -n 's/ is now .*//p' $(REFUSE)/weak_buffer_make.log)/Y .* over$$" $(REFUSE)/clock_slew.rpt
 	awk -f tests/cases/scan_chain_longer.awk $(BUILD)/checks/chains.txt > $(REFUSE)/chains.txt
 	if ($(call simulate,$(BUILD)/checks/scan_shift.f,scan_shift_tb,+chains=$(REFUSE)/chains.txt,\
 		$(REFUSE)/scan_shift.log)); then echo "scan_shift passed a wrong chain length"; exit 1; fi

@@ -27,6 +27,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # M5 gives a block of this size at SS.
 set clock_skew_limit 47
 set clock_latency_limit 350
+# Slew is read at every pin of the clk and jtag_tck trees, rise and fall, at each corner and in each mode.
+set clock_slew_limit 50
 
 # CORNERS
 # Stages after placement time setup at the slow corner and hold at the fast one in one session. Views and the own
