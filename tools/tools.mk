@@ -14,8 +14,9 @@ synthesize = THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SYNTH_OUT=$(1) SYN
 SYNTHESIS_FAULTS := \[SDC-00(2|3|6)\]
 
 # LAYOUT
+# The stages after routing call OpenROAD for their parasitics, as sign-off does.
 # $(1) stage script, $(2) log
-layout = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" $(LAYPNR) -exit $(1) > $(2) 2>&1 \
+layout = BUILD=$(BUILD) THREADS=$(THREADS) SDC="$(SDC)" OPENROAD=$(OPENROAD) $(LAYPNR) -exit $(1) > $(2) 2>&1 \
 	|| { grep -v '^\[INFO' $(2) | tail -20; exit 1; }; \
 	$(call refuse_lines,$(2),$(LAYOUT_FAULTS))
 
