@@ -60,3 +60,26 @@ proc open_corners {stage corners} {
     read_db $build/$stage/ide_bridge.odb
     read_constraints
 }
+
+# Parasitics of a routed stage are extracted by OpenROAD from its DEF, as sign-off extracts them. The router's own
+# extraction gives 10% more capacitance and read hold at FF 7 ps high on the round-key macros' write-data pins in r18.
+# The kit has one set of rules, so the one file serves both corners.
+proc read_routed_parasitics {def spef} {
+    if {![info exists ::env(OPENROAD)]} {
+        error "OPENROAD names no extractor"
+    }
+    set log [file rootname $spef]_extract.log
+    file delete $spef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec $::env(OPENROAD) -no_splash -exit flow/extract.tcl >& $log}] || ![file exists $spef]} {
+        error "extraction of $def failed, see $log"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {[regexp {\[ERROR|Error:} $text]} {
+        error "extraction of $def reported errors, see $log"
+    }
+    read_spef $spef
+}

@@ -16,7 +16,7 @@ unset_case_analysis [get_ports scan_en]
 set extraction_rules $platform/rcx_patterns.rules
 
 # BEFORE
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_routed_parasitics $build/route/$::top.def $build/eco/before.spef
 set before [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \
     [total_negative_slack -max] [worst_slack -min -scene fast]]
 puts "eco before: $before"
@@ -24,17 +24,32 @@ report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_bef
 
 # REPAIR
 repair_routed $eco_hold_margin $extraction_rules $build/eco/drc_repair.rpt
+
+# HOLD ON SIGN-OFF PARASITICS
+# The repair above judges hold on the router's own extraction, which read the macros' write-data pins 7 ps high in
+# r18. Ends that miss the routing margin on OpenROAD's extraction, which is what sign-off reads, are padded once more.
+write_def $build/eco/repaired.def
+read_routed_parasitics $build/eco/repaired.def $build/eco/repaired.spef
+puts [format "eco repaired: hold WNS %.1f ps at fast" [worst_slack -min -scene fast]]
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold $hold_margin
+set_layout_dont_use
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/eco/drc_hold.rpt
+
+# CHECKS
 check_antennas -report_file $build/eco/antenna.rpt
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 set handle [open $build/eco/drc.rpt]
 puts "eco: [regexp -all {violation type:} [read $handle]] router violations"
 close $handle
 
-# The database is written before the last extraction, which drops the router's patches.
 save_stage eco
 
 # AFTER
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_routed_parasitics $build/eco/$::top.def $build/eco/$::top.spef
 report_stage_timing eco
 puts "eco before: $before"
 puts [format "eco after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] \

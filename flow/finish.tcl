@@ -29,7 +29,6 @@ set antennas [check_antennas -report_file $build/finish/antenna.rpt]
 puts "finish: $wiring_faults wiring faults, $violations router violations, $antennas antenna violations"
 
 # FINAL DATABASE
-# Written before extraction, which drops the router's patches.
 save_stage finish
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build/finish/ide_bridge.v
 
@@ -43,8 +42,7 @@ foreach vt {L SL} {
 write_layout_gds $platform/KLayout/asap7.lyt $cell_gds {^fake(ram|regfile)} $build/finish/ide_bridge.gds
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/finish/ide_bridge.spef
+read_routed_parasitics $build/finish/$::top.def $build/finish/$::top.spef
 report_stage_timing finish
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
     > $build/finish/hold.rpt
