@@ -40,3 +40,8 @@ proc write_layout_gds {technology cell_gds allow_empty file} {
 proc estimate_by_extraction_rules {rules} {
     set_extraction_rules_file -flow $rules
 }
+
+# Routes a net before the others, on the given layers and within the given length in um, as far as the router can.
+proc route_first {net layers max_length} {
+    set_net_routing -layers $layers -max_length $max_length $net
+}
