@@ -115,7 +115,7 @@ ci: bench place equivalence early check_floorplan check_floorplan_refuses
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
 # even when an earlier one fails, and the target fails if any of them or the sign-off run does. The run's figures go
 # to runs/signoff.csv.
-OWN_CHECKS := checks checks_refuse check_views check_views_refuse ir ir_refuse picture
+OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse check_views check_views_refuse ir ir_refuse picture
 
 signoff: route views
 	status=0; \

@@ -1,4 +1,4 @@
-BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl flow/backend.mk
+BACKEND_INPUTS := $(LAYOUT_INPUTS) flow/corners.tcl flow/extract.tcl flow/backend.mk
 VIEW_CORNERS := slow typical fast
 
 .PHONY: cts route finish views eco checks checks_refuse
@@ -128,7 +128,8 @@ clock_stages: $(BUILD)/finish/$(TOP).odb scripts/clock_stage.tcl scripts/clock_s
 		(STAGE=$$name WIRES=$${step##*:} $(call check_layout,$(BUILD)/$$layout,$(CLOCK_STAGES)/$$name.txt,\
 			scripts/clock_stage.tcl,$(CLOCK_STAGES)/$$name.log)) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0 && \
-	python3 scripts/clock_stages.py $$reports > $(CLOCK_STAGES)/table.txt
+	python3 scripts/clock_stages.py $$reports --path-stages cts_build cts route_global route_detailed finish \
+		> $(CLOCK_STAGES)/table.txt
 	head -20 $(CLOCK_STAGES)/table.txt
 
 # A stage report cut short must stop the tables.

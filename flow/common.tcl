@@ -51,6 +51,31 @@ proc save_stage {stage} {
     write_def $build/$stage/$::top.def
 }
 
+# Length of the shortest tree that joins the points along the axes' directions (a spanning tree), in um.
+proc spanning_length {points} {
+    set inside [list [lindex $points 0]]
+    set outside [lrange $points 1 end]
+    set total 0.0
+    while {[llength $outside] > 0} {
+        set best -1
+        set index 0
+        foreach point $outside {
+            foreach joined $inside {
+                set length [expr {abs([lindex $point 0] - [lindex $joined 0]) + abs([lindex $point 1] - [lindex $joined 1])}]
+                if {$best < 0 || $length < $best_length} {
+                    set best $index
+                    set best_length $length
+                }
+            }
+            incr index
+        }
+        set total [expr {$total + $best_length}]
+        lappend inside [lindex $outside $best]
+        set outside [lreplace $outside $best $best]
+    }
+    return $total
+}
+
 # CONSTRAINTS
 proc read_constraints {} {
     global platform flow_mode

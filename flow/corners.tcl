@@ -4,8 +4,16 @@
 set clock_max_skew 30
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_port_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# No tree net runs further than this between two cells: longer ones came out up to 2.4 times their estimated delay in
+# r18, and their far ends over the slew budget.
+set clock_buffer_distance 60
+# Slew aimed at on estimates, against the 50 ps budget on routed wires. Drivers of the tree may be sized up to a BUFx24
+# for it, which the builder itself does not use.
+set clock_slew_estimate 40
+set clock_slew_sizes [concat $clock_buffers BUFx24_ASAP7_75t_L]
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set macro_clock_slew 50
+set macro_clock_slew 38
 # A macro clock may be fed from this many nets up the tree, since its gate and buffers come after the feed.
 set macro_feed_levels 8
 
@@ -17,9 +25,10 @@ set gate_cluster_sinks 48
 # The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by
 # only a few ps, so a larger margin here buys a delay cell for almost every scan flop.
 set hold_margin 3
-# The ECO stage on the routed database pads further, only at ends short of this margin: in r17 sign-off read hold at FF
-# 5.8 ps below the flow's figure on the round-key macros' write-data pins (-2.8 ps against +3.0 ps).
-set eco_hold_margin 10
+# The ECO stage repairs to the same margin. It once padded to 10 ps because sign-off read hold at FF 6 to 7 ps below
+# the flow on the round-key macros' write-data pins; that gap was the router's extraction, and the ECO stage now times
+# hold on OpenROAD's extraction, as sign-off does.
+set eco_hold_margin 3
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # CLOCK TREE CHECK

@@ -139,7 +139,8 @@ puts "$gates_split clock gates split among their registers, with $gate_copies co
 
 # TREES
 # The trunk's rule is given below, once the tree and the macro feeds stand.
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -apply_ndr none
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
 
 # ROOT
 # The builder puts the root at the middle of its sinks. It is moved to the core centre, below the clock pin at the
@@ -153,6 +154,15 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 
 save_step cts build
+
+# The root drives the far ends of the die. The builder's own choice for it (a BUFx8 in r18) gave 92 ps of slew at SS,
+# and a root named to the builder changes the whole tree, so the root is sized up after the build.
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+    }
+}
+$root swapMaster [[ord::get_db] findMaster $clock_root_buffer]
 
 # SMALL TREES
 # The builder may leave a clock of a few registers on its port net, with no buffer at all.
@@ -170,6 +180,36 @@ foreach port {clk jtag_tck} {
             -net_name ${port}_port_net
         puts "$port drove $sinks sinks without a tree, a buffer now drives them"
     }
+}
+
+# Nets of a tree from its root, each marked when it drives only tree cells (buffers, inverters and clock gates).
+proc tree_nets {root_name} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending [list [$block findNet $root_name]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUFx|INVx|CKINVDCx|ICG)} $master_name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set trunk 0
+            }
+        }
+        lappend nets [list $net $trunk]
+    }
+    return $nets
 }
 
 # REGISTER LEAVES
@@ -213,6 +253,19 @@ proc mean_flop_arrival {} {
         incr count
     }
     expr {$sum / $count}
+}
+
+# Worst slew among the loads of a net. Feeds that would slow the edge on a tree net for its other loads are not taken:
+# in one layout nine feeds landed on one leaf net, which then drove 92 um to 20 loads at 57 ps of slew.
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $worst
 }
 
 # Each macro clock gate gets a buffer of its own beside it, so that the gate's load slows no leaf's registers. The
@@ -293,7 +346,11 @@ foreach entry $macro_gates {
             set pin [get_pins $pin_name]
             if {[get_property $pin slew_max_rise] > $macro_clock_slew} continue
             if {[get_property [get_pins $gate_pin] slew_max_rise] > $macro_clock_slew} continue
+            # A feed that slows its net's edge counts as 20 ps further from the aim.
             set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            if {[load_slew $feed] > $clock_slew_estimate} {
+                set gap [expr {$gap + 20.0}]
+            }
             if {$chosen eq "" || $gap < $chosen_gap} {
                 set chosen [list $feed $master_name]
                 set chosen_gap $gap
@@ -313,10 +370,40 @@ foreach entry $macro_gates {
 }
 close $handle
 
-# The added loads are evened out on the tree before the data paths are repaired.
+# CLOCK SLEW
+# The builder's leaves drive up to fourteen clock gates, whose clock pins are large, and some came out at 55 to 68 ps
+# of slew at SS once routed in r18. Each tree driver whose loads see more than the aim on estimates is sized up, here,
+# so that the balance below evens out the delays it changes.
+detailed_placement
+estimate_parasitics -placement
+proc size_for_slew {aim} {
+    global block clock_slew_sizes
+    set sized {}
+    foreach port {clk jtag_tck} {
+        foreach entry [tree_nets [[[$block findBTerm $port] getNet] getName]] {
+            set net [lindex $entry 0]
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set index [lsearch $clock_slew_sizes [[$driver getMaster] getName]]
+            if {$index < 0} continue
+            while {$index < [llength $clock_slew_sizes] - 1} {
+                if {[load_slew $net] <= $aim} break
+                incr index
+                $driver swapMaster [[ord::get_db] findMaster [lindex $clock_slew_sizes $index]]
+                estimate_parasitics -placement
+                lappend sized $driver
+            }
+        }
+    }
+    return [lsort -unique $sized]
+}
+puts "[llength [size_for_slew $clock_slew_estimate]] tree drivers sized up for the clock slew"
+
+# The added loads and sizes are evened out on the tree before the data paths are repaired.
 detailed_placement
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
+
 save_step cts balance
 
 # CLOCK TRUNK RULE
@@ -324,34 +411,6 @@ save_step cts balance
 # on M4 to M7, for half the resistance and room from neighbours that would couple onto them. Leaf nets keep the default
 # rule: they are short, many, and end on register pins of the default width.
 create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
-proc tree_nets {root_name} {
-    set block [ord::get_db_block]
-    set nets {}
-    set pending [list [$block findNet $root_name]]
-    set seen [dict create]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set trunk 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUFx|INVx|CKINVDCx|ICG)} $master_name]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } else {
-                set trunk 0
-            }
-        }
-        lappend nets [list $net $trunk]
-    }
-    return $nets
-}
 set trunk_count 0
 foreach port {clk jtag_tck} {
     foreach entry [tree_nets [[[$block findBTerm $port] getNet] getName]] {

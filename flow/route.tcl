@@ -12,6 +12,26 @@ file mkdir $build/route
 # released here, so that the shift mode's scan_en paths are repaired with the rest.
 unset_case_analysis [get_ports scan_en]
 
+# CLOCK TRUNK ROUTES
+# The line store's buses crowd its area on every layer, and the trunk nets that cross it were routed round it: in r18
+# the root net's path to its east load ran north to the die's edge and back. Trunk nets are routed first, on M5 to
+# M7, within a little more than their spanning length.
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    if {[llength $points] < 2} continue
+    set span [spanning_length $points]
+    route_first [$net getName] M5-M7 [expr {max(1.1 * $span, $span + 10.0)}]
+    incr held
+}
+puts "$held clock trunk nets routed first"
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/route/congestion.rpt
@@ -65,10 +85,9 @@ set handle [open $build/route/drc_final.rpt]
 puts "route: [regexp -all {violation type:} [read $handle]] router violations"
 close $handle
 
-# The database is written before the last extraction, which drops the router's patches.
 save_stage route
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_routed_parasitics $build/route/$::top.def $build/route/$::top.spef
 report_stage_timing route
 puts [format "route: hold WNS %.1f ps at fast" [worst_slack -min -scene fast]]

@@ -57,34 +57,6 @@ if {[llength $tree_nets] < 2} {
     error "clock_stage: no clock tree in $layout.odb"
 }
 
-proc spanning_length {points} {
-    set count [llength $points]
-    if {$count < 2} {
-        return 0.0
-    }
-    set inside [list [lindex $points 0]]
-    set outside [lrange $points 1 end]
-    set total 0.0
-    while {[llength $outside] > 0} {
-        set best -1
-        set best_length 0
-        set index 0
-        foreach point $outside {
-            foreach joined $inside {
-                set length [expr {abs([lindex $point 0] - [lindex $joined 0]) + abs([lindex $point 1] - [lindex $joined 1])}]
-                if {$best < 0 || $length < $best_length} {
-                    set best $index
-                    set best_length $length
-                }
-            }
-            incr index
-        }
-        set total [expr {$total + $best_length}]
-        lappend inside [lindex $outside $best]
-        set outside [lreplace $outside $best $best]
-    }
-    return $total
-}
 
 # WIRES
 proc apply_wires {kind} {

@@ -149,6 +149,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--leaves", type=int, default=12)
+    parser.add_argument("--path-stages", nargs="*", help="stages shown level by level (default: every stage)")
     arguments = parser.parse_args()
     stages = [Stage(path) for path in arguments.reports]
     out = sys.stdout
@@ -183,16 +184,18 @@ def main():
 
     out.write("\nLATEST AND EARLIEST SINKS, LEVEL BY LEVEL (cell delay, wire delay, slew at the load, ps)\n")
     last = stages[-1]
+    shown = [stage for stage in stages if not arguments.path_stages or stage.name in arguments.path_stages]
     for label, pin in (("latest", summary(last)["latest"]), ("earliest", summary(last)["earliest"])):
         out.write(f"{label} at {last.name}: {pin}\n")
         header = "    level net                                      driver cell"
-        out.write(header + "".join(f" | {stage.name[:14]:>14} cell  wire  slew" for stage in stages
+        out.write(header + "".join(f" | {stage.name[:14]:>14} cell  wire  slew" for stage in shown
                                    if pin in stage.pins) + "\n")
-        paths = {stage.name: stage.delays(pin) for stage in stages if pin in stage.pins}
+        paths = {stage.name: stage.delays(pin) for stage in shown if pin in stage.pins}
+        paths[last.name] = last.delays(pin)
         for level, (net, driver, load, _, _, _) in enumerate(paths[last.name]):
             master = last.cells.get(driver.rsplit("/", 1)[0], ("port",))[0]
             row = f"    {level:>5} {net[:40]:<40} {master[:18]:<18}"
-            for stage in stages:
+            for stage in shown:
                 if stage.name not in paths:
                     continue
                 match = [entry for entry in paths[stage.name] if entry[0] == net]
@@ -233,6 +236,25 @@ def main():
             span = sum(stage.nets[net]["span"] for net in nets)
             out.write(f"{stage.name:<16} {label:<6} nets {len(nets):>5} routed {sum(totals):>8.0f} spanning {span:>8.0f} "
                       + " ".join(f"{LAYERS[index]} {value:.0f}" for index, value in enumerate(totals) if value >= 1) + "\n")
+
+    out.write("\nDETOURS: TREE NETS ROUTED OVER 1.3 TIMES THEIR SPANNING LENGTH AND 20 UM LONGER (um)\n")
+    for stage in stages:
+        if not stage.lengths:
+            continue
+        detours = []
+        for net, record in stage.nets.items():
+            if net not in stage.lengths:
+                continue
+            routed = stage.lengths[net][0]
+            if routed > 1.3 * record["span"] and routed > record["span"] + 20:
+                detours.append((routed - record["span"], net, routed, record))
+        detours.sort(reverse=True)
+        out.write(f"{stage.name}: {len(detours)} nets, {sum(entry[0] for entry in detours):.0f} um over their spanning length\n")
+        for extra, net, routed, record in detours[:arguments.leaves]:
+            layers = " ".join(f"{LAYERS[index]} {value:.0f}" for index, value in
+                              enumerate(stage.lengths[net][3:3 + len(LAYERS)]) if value >= 1)
+            out.write(f"    {net[:44]:<44} routed {routed:>5.0f} spanning {record['span']:>5.0f} level {record['level']} "
+                      f"loads {record['loads']} rule {record['rule']} ({layers})\n")
 
     out.write("\nNETS WHOSE EXTRACTED WIRE DELAY MOST EXCEEDS THE ESTIMATE (worst load, ps)\n")
     for stage in stages:
