@@ -947,6 +947,52 @@ module ide_bridge_tb;
     end while (status[1]);
   endtask
 
+  // MACRO FAULTS
+  // A stuck bit is planted in one macro model by the modules of tb/macro_faults.sv, which write it back after every
+  // clock of that macro. Each finds its macro by its instance name, so the netlist serves as well as the RTL. Macros are
+  // numbered as in MBIST_START.
+  localparam int MACRO_COUNT = 12;
+  bit fault_on = 0;
+  int fault_macro = 0;
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 0;
+  int fault_sites [MACRO_COUNT] = '{default: 0};
+  int fault_strays = 0;
+
+  function automatic bit name_at(string path, int at, string name);
+    return at + name.len() <= path.len() && path.substr(at, at + name.len() - 1) == name;
+  endfunction
+
+  function automatic int fault_site(string path);
+    int number = -1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (name_at(path, i, "u_line_data_") && i + 12 < path.len() && path[i + 12] >= "0" && path[i + 12] <= "7")
+        number = path[i + 12] - "0";
+      else if (name_at(path, i, "u_line_valid"))
+        number = 8;
+      else if (name_at(path, i, "u_round_key_hi"))
+        number = 9;
+      else if (name_at(path, i, "u_round_key_lo"))
+        number = 10;
+      else if (name_at(path, i, "u_hash_key"))
+        number = 11;
+    end
+    if (number < 0)
+      fault_strays++;
+    else
+      fault_sites[number]++;
+    return number;
+  endfunction
+
+  function automatic int macro_depth(int macro);
+    return macro == 9 || macro == 10 ? 128 : 64;
+  endfunction
+
+  function automatic int macro_width(int macro);
+    return macro == 11 ? 256 : 64;
+  endfunction
+
   // RESETS
   // Reset edges are kept 30 ps away from every clock edge, so the bench and the design never race on which came first.
   function automatic bit near_edge(longint at_ps);
@@ -1948,6 +1994,87 @@ module ide_bridge_tb;
     flush();
   endtask
 
+  // One macro stuck at a bit: a run on all macros fails that macro alone, and the result holds until the next start.
+  // With others set, a run on every other macro passes and a run on that macro alone fails it.
+  task automatic mbist_fault_case(int macro, int address, int bit_index, bit value, bit others);
+    bit [15:0] status;
+    bit [11:0] faulty = 12'(1) << macro;
+    $display("mbist: macro %0d stuck at %0b at address %0d, bit %0d", macro, value, address, bit_index);
+    fault_macro = macro;
+    fault_address = address;
+    fault_bit = bit_index;
+    fault_value = value;
+    fault_on = 1;
+    mbist_start(12'hfff);
+    model_mbist();
+    wait_mbist_done(20000, status);
+    if (status != {faulty, 4'b0001})
+      fail($sformatf("MBIST with macro %0d stuck at %0b: status %h, expected %h", macro, value, status, {faulty, 4'b0001}));
+    check_data_register(IR_STATUS, {faulty, 4'b0001});
+    if (others) begin
+      mbist_start(~faulty);
+      model_mbist();
+      wait_mbist_done(20000, status);
+      if (status != 16'h0001)
+        fail($sformatf("MBIST on every macro but the stuck macro %0d: status %h, expected 0001", macro, status));
+      mbist_start(faulty);
+      model_mbist();
+      wait_mbist_done(20000, status);
+      if (status != {faulty, 4'b0001})
+        fail($sformatf("MBIST on the stuck macro %0d alone: status %h, expected %h", macro, status, {faulty, 4'b0001}));
+    end
+    fault_on = 0;
+  endtask
+
+  // RUN: MBIST FAULTS
+  // The bridge is idle while a fault is planted, because traffic through a stuck bit would fail on its data. The
+  // fault comes from +fault_macro, +fault_address, +fault_bit and +fault_value, and without them the run plants one in
+  // a line data register file, the byte valid register file, a round key SRAM above address 63 and the hash key SRAM.
+  // Built without tb/macro_faults.sv, the run finds no macro models and fails.
+  task automatic test_mbist_fault();
+    bit [15:0] status;
+    int macro;
+    int address;
+    int bit_index;
+    int value;
+    setup_streams();
+    foreach (fault_sites[i])
+      if (fault_sites[i] != 1)
+        fail($sformatf("fault injection found %0d models for macro %0d", fault_sites[i], i));
+    if (fault_strays != 0)
+      fail($sformatf("fault injection found %0d models outside the 12 macros", fault_strays));
+    flush();
+    if ($value$plusargs("fault_macro=%d", macro)) begin
+      if (!$value$plusargs("fault_address=%d", address))
+        address = below(macro_depth(macro));
+      if (!$value$plusargs("fault_bit=%d", bit_index))
+        bit_index = below(macro_width(macro));
+      if (!$value$plusargs("fault_value=%d", value))
+        value = below(2);
+      if (macro < 0 || macro >= MACRO_COUNT || address < 0 || address >= macro_depth(macro) || bit_index < 0
+          || bit_index >= macro_width(macro) || value < 0 || value > 1)
+        fail($sformatf("no such fault: macro %0d, address %0d, bit %0d, value %0d", macro, address, bit_index, value));
+      else
+        mbist_fault_case(macro, address, bit_index, 1'(value), 1);
+    end else begin
+      mbist_fault_case(below(8), below(64), below(64), 0, 1);
+      mbist_fault_case(8, below(64), below(64), 1, 0);
+      mbist_fault_case(9 + below(2), 64 + below(64), below(64), 1, 1);
+      mbist_fault_case(11, below(64), below(256), 0, 1);
+    end
+
+    // Repaired, the macros pass and the bridge carries traffic again
+    mbist_start(12'hfff);
+    model_mbist();
+    wait_mbist_done(20000, status);
+    if (status != 16'h0001)
+      fail($sformatf("MBIST after the fault was removed: status %h, expected done and no fail", status));
+    rekey_all();
+    for (int s = 0; s < 8; s++)
+      send_line(3'(s), 46'(random64()));
+    flush();
+  endtask
+
   // RUN: RANDOM
   // Each phase draws its own mix: streams, address locality, line and configuration shares, timeouts and east stalls.
   task automatic test_random();
@@ -2037,6 +2164,7 @@ module ide_bridge_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2065,3 +2193,4 @@ module ide_bridge_tb;
   end
 
 endmodule
+
