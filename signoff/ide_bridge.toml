@@ -82,6 +82,14 @@ scheme = "qualified"
 from = ["u_test.drops_copy"]
 reason = "drop-count copy, held from the acknowledge until the next request and taken by the TAP once it sees the acknowledge"
 
+# BENCH
+# The MBIST fail-reporting run plants a stuck bit in one macro model, which reaches inside the design, so it stands as a
+# second bench of the same top. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "ide_bridge_tb"
+files = ["tb/ide_model_pkg.sv", "tb/ide_bridge_tb.sv", "tb/macro_faults.sv"]
+plusargs = ["+test=mbist_fault"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
