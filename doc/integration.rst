@@ -8,7 +8,7 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r18. Figures that depend on the layout are
+The picture is drawn by ``make picture`` from the routed layout of run r21. Figures that depend on the layout are
 collected under `Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
@@ -214,19 +214,19 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout. They are taken from run r18, the whole ``make signoff`` of a clean checkout of
-commit d518aba, whose layout is the one in the picture (``runs/r17_r18_clean_signoff.rst``). Figures that rest on the SRAM
+These figures change with each layout. They are taken from run r21, the whole ``make signoff`` of a clean checkout of
+commit 20a5616, whose layout is the one in the picture (``runs/r21_release_1_1.rst``). Figures that rest on the SRAM
 views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                306 ps (r18)       226 ps (r18)       182 ps (r18)
-clk skew                           64.4 ps (r18)      52.7 ps (r18)      46.3 ps (r18)
-sign-off clock latency             269 ps (r18)       196 ps (r18)       155 ps (r18)
-sign-off port skew                 28.1 ps (r18)      25.0 ps (r18)      23.3 ps (r18)
-worst setup slack, estimate        +26.3 ps (r18)
-worst hold slack, estimate                                               +3.8 ps (r18)
+clk insertion delay                288 ps (r21)       211 ps (r21)       168 ps (r21)
+clk skew                           52.1 ps (r21)      37.8 ps (r21)      31.6 ps (r21)
+sign-off clock latency             258 ps (r21)       190 ps (r21)       151 ps (r21)
+sign-off port skew                 17.8 ps (r21)      10.9 ps (r21)      8.7 ps (r21)
+worst setup slack, estimate        +6.3 ps (r21)
+worst hold slack, estimate                                               +3.1 ps (r21)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
@@ -236,15 +236,15 @@ spread over the port registers.
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         59,487 (r18)
-hold cells among them              1,167 (r18)
-synthesized cells                  51,101 (r18)
-cell and macro area                15,410 um2, 62.0% of the core (r18)
-scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r18)
-west pins, centres                 from y = 70.38 to 104.65 um (r18)
-east pins, centres                 from y = 50.06 to 96.30 um (r18)
-south pins, centres                from x = 6.06 to 193.55 um (r18)
-power at the bench's peak          38.0 mW, of which 25.2 mW on the macros, estimate (r18)
-static IR drop at that power       VDD 1.12%, VSS 1.26% against 2.4%, estimate (r18)
-drop at 1.25 times, make ir        VDD 1.01%, VSS 1.26% against 3%, estimate (r18)
+cells, taps and fill aside         59,788 (r21)
+hold cells among them              665 (r21)
+synthesized cells                  51,101 (r21)
+cell and macro area                15,485 um2, 62.0% of the core (r21)
+scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r21)
+west pins, centres                 from y = 70.38 to 104.65 um (r18, r21)
+east pins, centres                 from y = 50.06 to 96.30 um (r18, r21)
+south pins, centres                from x = 6.06 to 193.55 um (r18, r21)
+power at the bench's peak          38.8 mW, estimate (r21)
+static IR drop at that power       VDD 1.13%, VSS 1.27% against 2.4%, estimate (r21)
+drop at 1.25 times, make ir        VDD 1.19%, VSS 1.26% against 3%, estimate (r21)
 ================================== ==============================================================

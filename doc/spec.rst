@@ -152,7 +152,7 @@ Floorplan
 The outline is 2:1, long from west to east, at 53% utilization (standard cells and macros over the core) at the floorplan. The
 floorplan script derived the core from the synthesized cell area and the macro area until RTL freeze, and the outline is now
 fixed: a die of 230.04 x 115.02 um (26,459 um2) and a core of 225.72 x 110.70 um, 2.16 um inside it. After the tree, repair and
-routing the core is 62% full (r16).
+routing the core is 62% full (r21).
 
 ::
 
@@ -180,19 +180,22 @@ routing the core is 62% full (r16).
 Clock tree
 ----------
 
-The tree is built by the router's builder on BUFx6f to BUFx16f, with estimates that follow the extraction rules, and is
-balanced again on global routes and on extracted wires. Trunk nets (those that drive only tree cells) are routed at twice the
-width and spacing on M4 to M7, for half the resistance and room from their neighbours; leaf nets keep the default rule. Clock
-gates whose registers spread wider than 30 um are copied, one copy for each part of at most 30 um and 48 registers, placed at
-its centre, so that every gate drives one leaf. Each macro clock gate sits beside its pin and is fed from the register tree
-with a buffer at its clock input and one at the pin, chosen so that the pin's arrival matches the registers' mean.
+The tree is built by the router's builder on BUFx6f to BUFx16f, with estimates that follow the extraction rules, and no tree
+net runs further than 60 um between two cells. The root is sized to a BUFx16f after the build. Tree drivers whose loads see
+more than 40 ps of slew on estimates are sized up, to a BUFx24 at most, before the tree is balanced again, and the tree is
+balanced once more on global routes and on extracted wires. Trunk nets (those that drive only tree cells) are routed first,
+on M5 to M7 within 1.1 times their spanning length, at twice the width and spacing, so that the line store's crowded area
+does not push them round it; leaf nets keep the default rule. Clock gates whose registers spread wider than 30 um are
+copied, one copy for each part of at most 30 um and 48 registers, placed at its centre, so that every gate drives one leaf.
+Each macro clock gate sits beside its pin and is fed from the register tree with a buffer at its clock input and one at the
+pin, chosen so that the pin's arrival matches the registers' mean without slowing the edge on the net that feeds it.
 
 =============================== ========================= =====================================================
 Budget                          Figure                    Reason
 =============================== ========================= =====================================================
-insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 306 ps in r16
-skew at SS, TT and FF           at most 47 ps             5% of the period; r16 has 64.4, 52.7 and 46.3 ps
-clock slew                      at most 50 ps at SS       sign-off allows 60 ps at TT
+insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 288 ps in r20
+skew at SS, TT and FF           at most 47 ps             5% of the period; r20 has 52.1, 37.8 and 31.6 ps
+clock slew at SS, TT and FF     at most 50 ps             sign-off allows 60 ps at TT; every pin of both trees
 hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the real margin
 =============================== ========================= =====================================================
 
@@ -233,7 +236,7 @@ Test
 
 - 16 scan chains of equal length (1,032 or 1,033 flops), shifted at 100 MHz from the south-edge pins. They are stitched by
   location after placement and stitched again by clock leaf once the tree stands, so that a scan input is fed from a flop
-  on the same leaf: in r16 1,146 of 16,500 scan inputs cross leaves, and hold repair added 731 cells. Clock gates are ICG cells
+  on the same leaf: in r16 1,146 of 16,500 scan inputs crossed leaves, and in r21 the layout has 665 hold cells in all. Clock gates are ICG cells
   whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
 - The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. MBIST runs a March C-
   test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.

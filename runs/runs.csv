@@ -21,3 +21,21 @@ r16f,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant
 r17,2026-12-26,0832dfd,1,signoff,0.0,0.0,-2.8,0,0,731,59051,15378,clean-checkout make signoff; SIGNOFF FAIL on hold at FF (44 round-key SRAM pins); own skew check 64.4 ps at SS
 r18,2026-12-26,d518aba,1,signoff,0.0,0.0,3.8,0,0,1167,59487,15410,clean-checkout make signoff with the ECO stage; SIGNOFF PASS; setup +26.3 ps; own skew check 64.4 / 52.7 / 46.3 ps fails at SS and TT
 r18,2026-12-26,d518aba,1,release,0.0,0.0,3.8,0,0,1167,59487,15410,"signoff run --release on the r18 checkout: SIGNOFF PASS, 29 checks; release 1.0"
+r19,2026-12-26,15d5d1b,1,finish,0.0,0.0,3.0,0,0,1167,59487,,"r18's layout read step by step (make clock_stages): late spread 32.3 at the build, 34.3 on global routes, 48.7 routed; gap to early arrivals 15.7 ps; own skew 64.4 ps at SS"
+r19a,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers at the driver for far loads of long trunk nets and a BUFx16f root named to the builder; skew 140.0 ps at SS
+r19b,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19a with the builder told to ignore timing; skew 112.9 ps at SS
+r19c,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: BUFx16f root named to the builder; skew 111.6 ps at SS
+r19d,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: every tree net on M4 to M7 within 1.5 times its box; skew 70.4 ps at SS
+r19e,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19d with a 20 ps builder limit; skew 76.8 ps at SS
+r19f,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: root sized after the build and drivers sized for slew; skew 59.3 ps at SS; 308 clock pins over 50 ps
+r19g,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19f with tree nets under 60 um; skew 59.7 / 51.6 / 47.8 ps; 24 clock pins over 50 ps at SS
+r19h,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19g with trunk nets routed first on M5 to M7; skew 50.3 / 38.3 / 32.8 ps; 21 clock pins over 50 ps at SS
+r19i,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19h with BUFx24 for slew and feeds kept off loaded nets; skew 54.3 / 39.3 / 32.1 ps; no clock pin over 50 ps
+r19j,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads and a BUFx16f root named to the builder; skew 127.3 ps at SS
+r19k,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19j with a 20 ps builder limit; skew 102.1 ps at SS
+r19l,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads with the builder's own root; skew 87.9 ps at SS
+r19m,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19f with root arms sized to keep the builder's arrivals; skew 115.4 ps at SS
+r19n,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19g with drivers sized again after the balance and kept; skew 138.6 ps at SS
+r20,2026-12-26,f09bee4,1,finish,0.0,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on the lead's build, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
+r21,2026-12-26,20a5616,1,signoff,0.0,0.0,3.1,0,0,665,59788,15485,"clean-checkout make signoff: SIGNOFF PASS; setup +6.3 ps; own skew check 52.1 / 37.8 / 31.6 ps fails at SS; clock slew met; mutant 103 caught by the MBIST fault run"
+r21,2026-12-26,20a5616,1,release,0.0,0.0,3.1,0,0,665,59788,15485,"signoff run --release on the r21 checkout: SIGNOFF PASS, 29 checks; release 1.1"
