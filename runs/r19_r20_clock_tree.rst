@@ -99,7 +99,7 @@ BUFx16f after the build, tree drivers whose loads see more than 40 ps on estimat
 balance, macro feeds avoid nets whose edge they would slow, and trunk nets are routed first on M5 to M7 within 1.1 times
 their spanning length. The route, ECO and finish stages time on OpenROAD's extraction (next section).
 
-r20 is that flow on the lead's build, from r18's placement, at 8 threads:
+r20 is that flow on a build in the working checkout, from r18's placement, at 8 threads:
 
 =================================== ======================== ========================
 Figure                              r18 (d518aba)            r20 (f09bee4)

@@ -36,6 +36,6 @@ r19k,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant
 r19l,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads with the builder's own root; skew 87.9 ps at SS
 r19m,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19f with root arms sized to keep the builder's arrivals; skew 115.4 ps at SS
 r19n,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19g with drivers sized again after the balance and kept; skew 138.6 ps at SS
-r20,2026-12-26,f09bee4,1,finish,0.0,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on the lead's build, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
+r20,2026-12-26,f09bee4,1,finish,0.0,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on a build in the working checkout from r18's placement, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
 r21,2026-12-26,20a5616,1,signoff,0.0,0.0,3.1,0,0,665,59788,15485,"clean-checkout make signoff: SIGNOFF PASS; setup +6.3 ps; own skew check 52.1 / 37.8 / 31.6 ps fails at SS; clock slew met; mutant 103 caught by the MBIST fault run"
 r21,2026-12-26,20a5616,1,release,0.0,0.0,3.1,0,0,665,59788,15485,"signoff run --release on the r21 checkout: SIGNOFF PASS, 29 checks; release 1.1"
