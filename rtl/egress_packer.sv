@@ -509,29 +509,31 @@ module egress_packer #(
 
   // ASSERTIONS
   for (genvar k = 0; k < 2; k++) begin : g_buffer_check
-    a_result_into_used: assert property (@(posedge clk) disable iff (rst) |result_hits[k] |-> buffer_used[k] && buffer_loaded[k]);
-    a_result_once: assert property (@(posedge clk) disable iff (rst) |(result_hits[k] & buffer_ready[k]) == 1'b0);
-    a_load_into_used: assert property (@(posedge clk) disable iff (rst) load_valid && load_buffer == k |-> buffer_used[k]);
+    a_result_into_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      |result_hits[k] |-> buffer_used[k] && buffer_loaded[k]);
+    a_result_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) |(result_hits[k] & buffer_ready[k]) == 1'b0);
+    a_load_into_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      load_valid && load_buffer == k |-> buffer_used[k]);
   end
 
   for (genvar e = 0; e < 3; e++) begin : g_entry_check
-    a_mask_into_used: assert property (@(posedge clk) disable iff (rst)
+    a_mask_into_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (mask_valid[0] && mask_entry[0] == 2'(e)) || (mask_valid[1] && mask_entry[1] == 2'(e))
       || (mask_valid[2] && mask_entry[2] == 2'(e))
       |-> entry_used[e] && !entry_masked[e]);
-    a_one_mask: assert property (@(posedge clk) disable iff (rst)
+    a_one_mask: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $countones({mask_valid[0] && mask_entry[0] == 2'(e), mask_valid[1] && mask_entry[1] == 2'(e),
                   mask_valid[2] && mask_entry[2] == 2'(e)}) <= 1);
-    a_hash_into_used: assert property (@(posedge clk) disable iff (rst)
+    a_hash_into_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ghash_done && hash_entry == 2'(e) |-> entry_used[e] && !entry_hashed[e]);
   end
 
-  a_first_ready: assert property (@(posedge clk) disable iff (rst)
+  a_first_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     east_fill && send_state == SEND_FIRST |-> &buffer_ready[send_buffer][1:0]);
-  a_second_ready: assert property (@(posedge clk) disable iff (rst)
+  a_second_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     east_fill && send_state == SEND_SECOND |-> &buffer_ready[send_buffer][3:2]);
-  a_pop_reserved: assert property (@(posedge clk) disable iff (rst) line_pop |-> pop_ready);
-  a_east_hold: assert property (@(posedge clk) disable iff (rst)
+  a_pop_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0) line_pop |-> pop_ready);
+  a_east_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     east_valid && !east_ready |=> east_valid && $stable(east_data) && $stable(east_first) && $stable(east_last));
 
 endmodule

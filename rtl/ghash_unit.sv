@@ -128,7 +128,7 @@ module ghash_unit (
   assign idle = !line_active && !held_valid;
 
   // ASSERTIONS
-  a_no_write_in_line: assert property (@(posedge clk) disable iff (rst) h_write |-> !line_start && !line_active);
-  a_no_start_in_line: assert property (@(posedge clk) disable iff (rst) line_start |-> !line_active && !held_valid);
+  a_no_write_in_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) h_write |-> !line_start && !line_active);
+  a_no_start_in_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) line_start |-> !line_active && !held_valid);
 
 endmodule

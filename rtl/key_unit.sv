@@ -138,7 +138,7 @@ module key_unit (
   assign rk0 = rk0_table[rk0_stream];
 
   // ASSERTIONS
-  a_no_read_while_loading: assert property (@(posedge clk) disable iff (rst) round_key_valid |-> !round_key_read);
-  a_no_start_while_busy: assert property (@(posedge clk) disable iff (rst) key_start |-> !busy);
+  a_no_read_while_loading: assert property (@(posedge clk) disable iff (rst !== 1'b0) round_key_valid |-> !round_key_read);
+  a_no_start_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) key_start |-> !busy);
 
 endmodule

@@ -439,9 +439,9 @@ module keystream_engine #(
     end
 
     // A stale mask at the claim would mean a mask computed for another counter.
-    a_carried_counter: assert property (@(posedge clk) disable iff (rst)
+    a_carried_counter: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       current_new && carry_state[current_stream] != CARRY_EMPTY |-> carry_counter[current_stream] == current_counter);
-    a_mask_issue_empty: assert property (@(posedge clk) disable iff (rst)
+    a_mask_issue_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       issue_line && mask_next |-> carry_state[current_stream] == CARRY_EMPTY);
   end else begin : g_no_carry
     assign claim = 1'b0;
@@ -464,16 +464,16 @@ module keystream_engine #(
   // ASSERTIONS
   // Each issued job reads round r of its own stream 2r - 2 cycles after the issue, sees last_round exactly in round 14's
   // stage B, and leaves its result 29 cycles after the issue.
-  a_first_round_key: assert property (@(posedge clk) disable iff (rst)
+  a_first_round_key: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue |-> round_key_read && round_key_addr == {issue_stream, 4'd1});
 
   for (genvar r = 2; r <= 14; r++) begin : g_round_check
-    a_round_key: assert property (@(posedge clk) disable iff (rst)
+    a_round_key: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $past(issue && !rst, 2 * r - 2) |-> round_key_read && round_key_addr == {$past(issue_stream, 2 * r - 2), 4'(r)});
   end
 
-  a_last_round: assert property (@(posedge clk) disable iff (rst) $past(!rst, 28) |-> last_round == $past(issue, 28));
-  a_result_due: assert property (@(posedge clk) disable iff (rst) $past(!rst, 29) |-> finish_valid == $past(issue, 29));
+  a_last_round: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 28) |-> last_round == $past(issue, 28));
+  a_result_due: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(!rst, 29) |-> finish_valid == $past(issue, 29));
   a_lanes: assert property (@(posedge clk) LANES == 1 || LANES == 2);
 
 endmodule

@@ -566,17 +566,17 @@ module store_merger (
   end
 
   // ASSERTIONS
-  one_close_source : assert property (@(posedge clk) disable iff (core_rst)
+  one_close_source : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0({full_close, capacity_close, sweep_close, timeout_close}));
-  one_close_entry : assert property (@(posedge clk) disable iff (core_rst) $onehot0(close_entry));
-  single_match : assert property (@(posedge clk) disable iff (core_rst) port_valid |-> $onehot0(hit_entry));
-  open_needs_free_entry : assert property (@(posedge clk) disable iff (core_rst)
+  one_close_entry : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) $onehot0(close_entry));
+  single_match : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) port_valid |-> $onehot0(hit_entry));
+  open_needs_free_entry : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     store_open |-> (capacity_close || |first_free));
-  offer_is_reserved : assert property (@(posedge clk) disable iff (core_rst)
+  offer_is_reserved : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     offer_valid |-> !slot_free[offer_slot]);
-  release_of_used_slot : assert property (@(posedge clk) disable iff (core_rst)
+  release_of_used_slot : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     slot_release |-> !slot_free[release_slot] && !(offer_valid && offer_slot == release_slot));
-  no_close_while_empty : assert property (@(posedge clk) disable iff (core_rst)
+  no_close_while_empty : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (key_start || counter_load) |-> !close_valid);
 
   always_ff @(posedge clk) begin

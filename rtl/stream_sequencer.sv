@@ -135,10 +135,10 @@ module stream_sequencer (
   assign idle = !line_valid && !close_valid;
 
   // ASSERTIONS
-  close_without_load : assert property (@(posedge clk) disable iff (core_rst) !(close_valid && counter_load));
-  queue_never_full : assert property (@(posedge clk) disable iff (core_rst) push |-> queue_count < 7'(DEPTH));
-  head_before_queue : assert property (@(posedge clk) disable iff (core_rst) queue_count != 0 |-> line_valid);
-  pop_only_valid : assert property (@(posedge clk) disable iff (core_rst) line_pop |-> line_valid);
+  close_without_load : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(close_valid && counter_load));
+  queue_never_full : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) push |-> queue_count < 7'(DEPTH));
+  head_before_queue : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) queue_count != 0 |-> line_valid);
+  pop_only_valid : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) line_pop |-> line_valid);
 
   always_ff @(posedge clk) begin
     if (!core_rst && close_valid) begin

@@ -104,7 +104,7 @@ module west_port (
   end
 
   // ASSERTIONS
-  skid_only_when_full : assert property (@(posedge clk) disable iff (core_rst) skid_valid |-> port_valid);
-  ready_only_when_empty : assert property (@(posedge clk) disable iff (core_rst) ready |-> !skid_valid);
+  skid_only_when_full : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) skid_valid |-> port_valid);
+  ready_only_when_empty : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) ready |-> !skid_valid);
 
 endmodule
