@@ -74,6 +74,10 @@ refuse_lines = if grep -E '$(2)' $(1); then echo "$(1): the lines above stop the
 # SIMULATION
 POPPY ?= poppy
 
+# Without a thread count the simulator takes every core of the machine.
 # $(1) file list, $(2) testbench top, $(3) plusargs, $(4) log
-simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3) > $(4) 2>&1 \
-	|| { tail -20 $(4); exit 1; }; tail -2 $(4)
+simulate = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+	$(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; tail -2 $(4)
+
+# A failed assertion, $error or $fatal, and a source the simulator could not read.
+SIMULATION_FAULTS := ^(ERROR|FATAL): |: error:
