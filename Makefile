@@ -109,7 +109,57 @@ SIGNOFF_THREADS := 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-ci: bench place equivalence early check_floorplan check_floorplan_refuses
+# FOUR-STATE BENCH
+# Every run of the bench on the RTL, with registers x until their reset acts. A run passes only with the bench's own
+# pass line and no failed assertion or error. The clock gate wrapper holds a kit cell, so the cell models are compiled
+# first.
+.PHONY: bench_four_state bench_four_state_refuse
+BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(DESIGN_JSON))
+FOUR_STATE := $(BUILD)/bench_four_state
+
+# $(1) folder, $(2) RTL files
+four_state_runs = rm -rf $(1) && mkdir -p $(1) && \
+	printf '%s\n' $(BUILD)/checks/cells_L.v $(2) $(MACRO_MODELS) $(BENCH_FILES) > $(1)/files.f && \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
+		> $(1)/runs.txt && test -s $(1)/runs.txt || exit 1; \
+	status=0; clean=0; total=0; \
+	while read -r plusargs; do \
+		total=$$((total + 1)); \
+		name=$$(echo "$$plusargs" | sed -n 's/^+test=\([a-z_]*\).*/\1/p'); \
+		log=$(1)/$$(echo "$$plusargs" | sed 's/^+test=//; s/ +/_/g; s/=/_/g').log; \
+		if ( $(call simulate,$(1)/files.f,$(BENCH_TOP),$$plusargs,$$log) ) \
+			&& ( $(call refuse_lines,$$log,$(SIMULATION_FAULTS)) ) \
+			&& ( $(call refuse_lines,$$log,^(ERROR|BENCH FAIL)) ) \
+			&& grep -q "^$$name: [0-9]* transfers" $$log \
+			&& test "$$(grep -c '^BENCH ' $$log)" = 1 && grep -qx 'BENCH PASS' $$log; then \
+			clean=$$((clean + 1)); echo "four-state $$plusargs: clean"; \
+		else \
+			status=1; echo "four-state $$plusargs: FAIL, see $$log"; \
+		fi; \
+	done < $(1)/runs.txt; \
+	echo "four-state runs: $$clean of $$total clean"; exit $$status
+
+bench_four_state: $(BUILD)/checks/cells_L.v
+	$(call four_state_runs,$(FOUR_STATE),$(RTL_FILES))
+
+# A packer that keeps a buffer's ready bits into its next line sees the keystream arrive twice, which a_result_once must
+# report.
+FOUR_STATE_REFUSE := $(BUILD)/bench_four_state_refuse
+
+bench_four_state_refuse: $(BUILD)/checks/cells_L.v tests/cases/packer_ready_kept.sed
+	rm -rf $(FOUR_STATE_REFUSE)/rtl
+	mkdir -p $(FOUR_STATE_REFUSE)
+	cp -r rtl $(FOUR_STATE_REFUSE)/rtl
+	sed -f tests/cases/packer_ready_kept.sed rtl/egress_packer.sv > $(FOUR_STATE_REFUSE)/rtl/egress_packer.sv
+	! cmp -s rtl/egress_packer.sv $(FOUR_STATE_REFUSE)/rtl/egress_packer.sv
+	if ($(call four_state_runs,$(FOUR_STATE_REFUSE)/runs,$(addprefix $(FOUR_STATE_REFUSE)/,$(RTL_FILES)))) \
+		> $(FOUR_STATE_REFUSE)/refuse.txt 2>&1; then echo "bench_four_state passed a packer that keeps its ready bits"; exit 1; fi
+	tail -1 $(FOUR_STATE_REFUSE)/refuse.txt
+	grep -l 'u_packer\.g_buffer_check\[[01]\]\.a_result_once' $(FOUR_STATE_REFUSE)/runs/*.log
+
+ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan check_floorplan_refuses
 
 # SIGN-OFF
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
