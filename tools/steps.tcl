@@ -13,6 +13,12 @@ proc balance_routed_clock_tree {max_skew extraction_rules drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Times the inputs of a gate that carry one signal one by one, as OpenROAD does at sign-off. Timed as switching
+# together, such gates read up to 20 ps slower for setup and 10 ps faster for hold than sign-off reads them.
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
+
 # Repairs setup, hold and slew on extracted wires and routes the changed nets again.
 # Ends that already meet the hold margin get no padding (-hold_missed_only): without it, hold repair at global route
 # found 8 failing ends and added 1,188 buffers.
