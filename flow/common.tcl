@@ -88,6 +88,11 @@ proc read_constraints {} {
     if {[info exists ::estimate_rules]} {
         estimate_by_extraction_rules $::estimate_rules
     }
+    time_inputs_one_by_one
+    # A stage that releases scan_en for hold repair keeps it released when the constraints are read again.
+    if {[info exists ::scan_en_free]} {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
 
 # CELLS

@@ -91,4 +91,7 @@ proc read_routed_parasitics {def spef} {
         error "extraction of $def reported errors, see $log"
     }
     read_spef $spef
+    # The port budgets count from the register nearest the mean clock arrival, which is chosen again on these wires.
+    # Chosen before them, in r18, it stood 8 ps late at FF and raised every input's hold by as much.
+    read_constraints
 }

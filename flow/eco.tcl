@@ -13,6 +13,7 @@ file mkdir $build/eco
 # scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
 # released here, so that the shift mode's scan_en paths are repaired with the rest.
 unset_case_analysis [get_ports scan_en]
+set ::scan_en_free 1
 set extraction_rules $platform/rcx_patterns.rules
 
 # BEFORE

@@ -11,6 +11,7 @@ file mkdir $build/route
 # scan_en is held low by the functional SDC, which hides its paths into the scan flops from hold repair. They are
 # released here, so that the shift mode's scan_en paths are repaired with the rest.
 unset_case_analysis [get_ports scan_en]
+set ::scan_en_free 1
 
 # CLOCK TRUNK ROUTES
 # The line store's buses crowd its area on every layer, and the trunk nets that cross it were routed round it: in r18
@@ -35,6 +36,9 @@ puts "$held clock trunk nets routed first"
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/route/congestion.rpt
+# The constraints were read before any wires, so the port budgets' reference register is chosen again on the routes.
+estimate_parasitics -global_routing
+read_constraints
 
 # CLOCK TREE ON GLOBAL ROUTES
 # The tree was balanced on placement estimates. Branches that cross the macros come out later on their global routes,
