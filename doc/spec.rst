@@ -180,15 +180,29 @@ routing the core is 62% full (r21).
 Clock tree
 ----------
 
-The tree is built by the router's builder on BUFx6f to BUFx16f, with estimates that follow the extraction rules, and no tree
-net runs further than 60 um between two cells. The root is sized to a BUFx16f after the build. Tree drivers whose loads see
-more than 40 ps of slew on estimates are sized up, to a BUFx24 at most, before the tree is balanced again, and the tree is
-balanced once more on global routes and on extracted wires. Trunk nets (those that drive only tree cells) are routed first,
-on M5 to M7 within 1.1 times their spanning length, at twice the width and spacing, so that the line store's crowded area
-does not push them round it; leaf nets keep the default rule. Clock gates whose registers spread wider than 30 um are
-copied, one copy for each part of at most 30 um and 48 registers, placed at its centre, so that every gate drives one leaf.
-Each macro clock gate sits beside its pin and is fed from the register tree with a buffer at its clock input and one at the
-pin, chosen so that the pin's arrival matches the registers' mean without slowing the edge on the net that feeds it.
+The clk tree starts with a trunk of our own (``flow/clock_trunk.tcl``). A BUFx12 root beside the core centre drives one
+BUFx24 arm for each of 13 taps; the arms stand around the root, and each reaches its tap through a BUFx24 repeater
+halfway along it. Twelve taps stand at the centres of equal shares of the registers, found by a weighted k-means whose
+centres are kept on rows, so that no tap serves registers on both sides of a macro. The thirteenth tap serves the line
+store's 18 macro clock gates, which stand beside macro columns far from any register tap. The trunk's cells are fixed and
+kept from later repairs, and the trunk's nets are routed first, on M5 to M7 within 1.1 times their spanning length, at
+twice the width and spacing.
+
+Below the taps the router's builder works alone, on BUFx6f to BUFx16f, with estimates that follow the extraction rules
+and no tree net longer than 60 um: first the subtree behind every register clock gate, then each tap's tree, which
+takes the gates' subtrees as sinks with their own delay. A tap's loads are split into groups of at most six, each driven
+by a buffer at its centre. Tree drivers whose loads see more than 40 ps on estimates are sized up, to a BUFx24 at most.
+The taps are then centred on the latest tap's register window, by up to two delay buffers between the repeater and the
+tap and by the tap's size, within 32 ps of slew on estimates. The other macros (the round keys and the hash key) are fed
+from the nearest register tree through a buffer, and every macro clock pin has a buffer of its own beside it; the feeds
+aim at the centre of the registers' window, and the taps are centred once more after them. The macro clock pin nets are
+routed first too.
+
+From the clock port a register is 8 to 9 cells deep: root, arm, repeater, one delay buffer on most taps, the tap, one
+or two builder levels, and the clock gate with its leaf buffer. Each cell adds 2 to 3 ps between the early and late
+arrivals, so the trunk has the levels it needs and no more: the arms spread the clock from the centre, the repeaters
+keep every arm wire under 70 um, and the delay buffers even out the taps. Clock gates whose registers spread wider than
+30 um are copied, one copy for each part of at most 30 um and 48 registers, placed at its centre.
 
 =============================== ========================= =====================================================
 Budget                          Figure                    Reason

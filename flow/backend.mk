@@ -18,7 +18,7 @@ FINISH_FROM ?= eco
 export FINISH_FROM
 
 $(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(TOP).odb))
-$(BUILD)/cts/inputs.sha: flow/scan_order.tcl
+$(BUILD)/cts/inputs.sha: flow/scan_order.tcl flow/clock_trunk.tcl
 $(eval $(call backend_stage,route,$(BUILD)/cts/$(TOP).odb))
 $(eval $(call backend_stage,eco,$(BUILD)/route/$(TOP).odb))
 $(eval $(call backend_stage,finish,$(BUILD)/$(FINISH_FROM)/$(TOP).odb))

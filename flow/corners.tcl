@@ -14,12 +14,33 @@ set clock_slew_estimate 40
 set clock_slew_sizes [concat $clock_buffers BUFx24_ASAP7_75t_L]
 set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_slew 38
+# Feed buffers may be weak, to delay a macro fed from high in the tree.
+set macro_feed_buffers [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $macro_clock_buffers]
 # A macro clock may be fed from this many nets up the tree, since its gate and buffers come after the feed.
 set macro_feed_levels 8
 
 # Clock gates are copied so that each drives registers within one leaf cluster of the tree.
 set gate_cluster_span 30.0
 set gate_cluster_sinks 48
+
+# TRUNK
+# Cells of the clk trunk (flow/clock_trunk.tcl). The root has a small input, so that the clock port's wire stays fast.
+# Arms and their repeaters drive long wires, and taps drive subtrees. Taps start from a grid of columns and rows.
+set clock_trunk_root BUFx12_ASAP7_75t_L
+set clock_trunk_arm BUFx24_ASAP7_75t_L
+set clock_trunk_tap BUFx16f_ASAP7_75t_L
+set clock_tap_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_delay_step 8.0
+set clock_tap_delays 2
+# Taps and delay buffers are sized for a sharper edge than the rest of the tree: in one layout the tap nets read 40 ps
+# on estimates and up to 58 ps once routed.
+set clock_tap_slew 32
+set clock_tap_fanout 6
+set clock_tap_span 40.0
+set clock_tap_grid {4 3}
+set clock_tap_rounds 100
+set clock_tap_price 5.0
 
 # REPAIR
 # The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by

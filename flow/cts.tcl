@@ -27,7 +27,7 @@ estimate_by_extraction_rules $::estimate_rules
 # MACRO CLOCK GATES
 # Every macro clock pin is driven by a clock gate of its own, which is placed beside the pin. The tree builder gives
 # macros a tree of their own, clocked well before the registers, so the gates' clock inputs leave the net for the
-# build and are hung on the register tree afterwards.
+# build. The line store's gates are hung on a trunk tap of their own, the others on the register tree afterwards.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -137,49 +137,17 @@ foreach gate [$block getInsts] {
 detailed_placement
 puts "$gates_split clock gates split among their registers, with $gate_copies copies"
 
-# TREES
-# The trunk's rule is given below, once the tree and the macro feeds stand.
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -distance_between_buffers $clock_buffer_distance \
-    -apply_ndr none
-
-# ROOT
-# The builder puts the root at the middle of its sinks. It is moved to the core centre, below the clock pin at the
-# north centre, and the legalizer finds it the nearest free site.
-set core [$block getCoreArea]
-set centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        place_inst -name [[$iterm getInst] getName] -location $centre
-    }
-}
-
-save_step cts build
-
-# The root drives the far ends of the die. The builder's own choice for it (a BUFx8 in r18) gave 92 ps of slew at SS,
-# and a root named to the builder changes the whole tree, so the root is sized up after the build.
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set root [$iterm getInst]
-    }
-}
-$root swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-
-# SMALL TREES
-# The builder may leave a clock of a few registers on its port net, with no buffer at all.
-foreach port {clk jtag_tck} {
-    set net [[$block findBTerm $port] getNet]
-    set sinks 0
+# Worst slew among the loads of a net. Feeds that would slow the edge on a tree net for its other loads are not taken:
+# in one layout nine feeds landed on one leaf net, which then drove 92 um to 20 loads at 57 ps of slew.
+proc load_slew {net} {
+    set worst 0.0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![regexp {^(BUFx|INVx|CKINVDCx|HB\dx)} [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         }
     }
-    if {$sinks > 0} {
-        insert_buffer -net [$net getName] -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer \
-            -net_name ${port}_port_net
-        puts "$port drove $sinks sinks without a tree, a buffer now drives them"
-    }
+    return $worst
 }
 
 # Nets of a tree from its root, each marked when it drives only tree cells (buffers, inverters and clock gates).
@@ -212,6 +180,125 @@ proc tree_nets {root_name} {
     return $nets
 }
 
+# CLOCK SLEW
+# The builder's leaves drive up to fourteen clock gates, whose clock pins are large, and some came out at 55 to 68 ps
+# of slew at SS once routed in r18. Each tree driver whose loads see more than the aim on estimates is sized up before
+# the taps are centred, so that the centring takes the delays it changes.
+proc size_for_slew {aim} {
+    global block clock_slew_sizes
+    set sized {}
+    foreach port {clk jtag_tck} {
+        foreach entry [tree_nets [[[$block findBTerm $port] getNet] getName]] {
+            set net [lindex $entry 0]
+            set driver [driver_of $net]
+            if {$driver eq "" || [$driver isDoNotTouch]} continue
+            set sizes $clock_slew_sizes
+            set index [lsearch $sizes [[$driver getMaster] getName]]
+            if {$index < 0} continue
+            while {$index < [llength $sizes] - 1} {
+                if {[load_slew $net] <= $aim} break
+                incr index
+                $driver swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+                estimate_parasitics -placement
+                lappend sized $driver
+            }
+        }
+    }
+    return [lsort -unique $sized]
+}
+
+# TRUNK AND TREES
+source flow/clock_trunk.tcl
+detailed_placement
+# The builder first builds the subtree behind every register clock gate, and then the tree of each tap, which takes the
+# gates' subtrees as sinks with their own insertion delay and balances them against the free registers.
+set gate_nets {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set register_gate 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set register_gate 0
+        }
+    }
+    if {$register_gate} {
+        lappend gate_nets [$net getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gate_nets -max_skew $clock_max_skew -buf_list $clock_buffers \
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none
+detailed_placement
+set tree_roots [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm jtag_tck] getNet] getName]]
+clock_tree_synthesis -clk_nets $tree_roots -max_skew $clock_max_skew -buf_list $clock_buffers \
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none
+detailed_placement
+
+# TAP FANOUT
+# The builder may hang twenty leaves straight on a tap, whose net then came out at 55 ps of slew once routed. Such loads
+# are split into groups of at most clock_tap_fanout within clock_tap_span um, each driven by a buffer at its centre.
+set split_buffers 0
+foreach tap $taps {
+    set loads {}
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]]
+    }
+    if {[llength $loads] <= $clock_tap_fanout} continue
+    set index 0
+    foreach group [split_sinks $loads $clock_tap_span $clock_tap_fanout] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell $clock_trunk_tap \
+            -location [list $x $y] -buffer_name [$tap getName]_split$index -net_name [$tap getName]_split$index
+        incr index
+        incr split_buffers
+    }
+}
+detailed_placement
+puts "$split_buffers buffers split the taps' loads"
+estimate_parasitics -placement
+puts "[llength [size_for_slew $clock_slew_estimate]] tree drivers sized up for the clock slew"
+detailed_placement
+lassign [balance_taps $taps $clock_tap_sizes $clock_delay_sizes $clock_tap_slew $clock_delay_step $clock_tap_delays] delays window
+puts [format "taps centred with %d delay buffers: registers' window %.1f ps on estimates" $delays $window]
+fix_tap_delays $taps
+
+save_step cts build
+
+# SMALL TREES
+# The builder may leave a clock of a few registers on its port net, with no buffer at all.
+foreach port {clk jtag_tck} {
+    set net [[$block findBTerm $port] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUFx|INVx|CKINVDCx|HB\dx)} [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        insert_buffer -net [$net getName] -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer \
+            -net_name ${port}_port_net
+        puts "$port drove $sinks sinks without a tree, a buffer now drives them"
+    }
+}
+
+# JTAG CLOCK PORT
+# The root of the jtag_tck tree stands near the TAP, about 60 um from the port, and that wire gave 53 ps of slew at the
+# root at SS. A buffer at the port drives it.
+set port [$block findBTerm jtag_tck]
+set box [$port getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set port_y [expr {max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, double([$core yMin]) / $dbu + 1.0)}]
+set port_buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_trunk_root \
+    -location [list $port_x $port_y] -buffer_name jtag_tck_port_buffer -net_name jtag_tck_port_net]
+set_dont_touch [get_cells [$port_buffer getName]]
+detailed_placement
+
 # REGISTER LEAVES
 # Leaf nets are the nets of the tree, upright in polarity, that reach flop clock pins. A walk from a macro's old net
 # through the tree's buffers and inverters stops at clock gates, so a macro never lands behind a gate it was not behind.
@@ -243,42 +330,69 @@ proc leaf_nets {root_name} {
     dict values $leaves
 }
 
-# Mean late clock arrival at the flops, which the macros are matched to.
-proc mean_flop_arrival {} {
-    set sum 0.0
-    set count 0
+# Centre of the flops' late clock arrivals, which the macros are matched to, so that a macro widens the window least.
+proc flop_window_centre {} {
+    set low 1e9
+    set high -1e9
     foreach pin [all_registers -clock_pins -clock clk] {
         if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
     }
-    expr {$sum / $count}
+    expr {($low + $high) / 2.0}
 }
 
-# Worst slew among the loads of a net. Feeds that would slow the edge on a tree net for its other loads are not taken:
-# in one layout nine feeds landed on one leaf net, which then drove 92 um to 20 loads at 57 ps of slew.
-proc load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+# A feed from the trunk has its buffer beside the trunk cell at the net's far end, a tap or its delay buffer, so that
+# the trunk net gains only a short stub and the buffer drives the way to the gate. Other feeds have it beside the gate.
+proc attach_feed {buffer feed gate_x gate_y} {
+    set input [$buffer getFirstInput]
+    set states {}
+    foreach net [list [$input getNet] $feed] {
+        if {$net ne "NULL"} {
+            lappend states $net [$net isDoNotTouch]
+            $net setDoNotTouch 0
         }
     }
-    return $worst
+    $input disconnect
+    $input connect $feed
+    set location [list $gate_x $gate_y]
+    foreach iterm [$feed getITerms] {
+        set cell [$iterm getInst]
+        if {[$cell isDoNotTouch] && $cell ne $buffer} {
+            set location [$cell getLocation]
+            if {[$iterm isInputSignal]} break
+        }
+    }
+    $buffer setLocation {*}$location
+    foreach {net state} $states {
+        $net setDoNotTouch $state
+    }
 }
 
-# Each macro clock gate gets a buffer of its own beside it, so that the gate's load slows no leaf's registers. The
-# buffer is fed from the net that feeds the nearest leaf buffer, or from a net further up the tree of the same
-# polarity, and sized, whichever brings the macro pin's clock nearest to the flops' mean arrival with the slews at the
-# gate and at the pin within the limit.
+# Each other macro clock gate gets a buffer of its own beside it, so that the gate's load slows no leaf's registers.
+# The buffer is fed from the net that feeds the nearest leaf buffer, or from a net further up the tree of the same
+# polarity, and sized, whichever brings the macro pin's clock nearest to the centre of the flops' window with the
+# slews at the gate and at the pin within the limit. The line store's gates only have their pin buffers sized.
 set handle [open $build/cts/macro_clocks.rpt w]
 estimate_parasitics -placement
-set target [mean_flop_arrival]
-puts $handle [format "flops' mean clock arrival %.1f ps" $target]
+set target [flop_window_centre]
+puts $handle [format "centre of the flops' clock arrivals %.1f ps" $target]
 foreach entry $macro_gates {
     lassign $entry gate pin_name old_name
     lassign [$gate getLocation] gate_x gate_y
+    set name [string map {. _ / _} [$gate getName]]
+    if {$entry in $store_gates} {
+        set pin_buffer [dict get $store_pin_buffers $pin_name]
+        foreach master_name $macro_clock_buffers {
+            $pin_buffer swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            if {[get_property [get_pins $pin_name] slew_max_rise] <= $macro_clock_slew} break
+        }
+        puts $handle [format "%s fed from the store tap, the gate and %s, %.1f ps from the centre" $pin_name \
+            $master_name [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]]
+        continue
+    }
     set best ""
     set best_distance 0
     foreach net [leaf_nets $old_name] {
@@ -302,6 +416,7 @@ foreach entry $macro_gates {
         set master_name [[$driver getMaster] getName]
         if {![regexp {^(BUFx|INVx|CKINVDCx)} $master_name]} break
         set net [[$driver getFirstInput] getNet]
+        if {[$net getName] eq [$root_net getName]} break
         set inverted [expr {$inverted ^ [regexp {^(INVx|CKINVDCx)} $master_name]}]
         if {!$inverted} {
             lappend feeds $net
@@ -312,7 +427,6 @@ foreach entry $macro_gates {
     set clock_input [$gate findITerm CLK]
     $clock_input connect [lindex $feeds 0]
     set gate_pin [$gate getName]/CLK
-    set name [string map {. _ / _} [$gate getName]]
     set location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
     set buffer [insert_buffer -load_pins [get_pins $gate_pin] -buffer_cell [[$best getMaster] getName] \
         -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
@@ -338,10 +452,9 @@ foreach entry $macro_gates {
     set input [$buffer getFirstInput]
     set chosen ""
     foreach feed $feeds {
-        $input disconnect
-        $input connect $feed
+        attach_feed $buffer $feed $gate_x $gate_y
         estimate_parasitics -placement
-        foreach master_name $macro_clock_buffers {
+        foreach master_name $macro_feed_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master_name]
             set pin [get_pins $pin_name]
             if {[get_property $pin slew_max_rise] > $macro_clock_slew} continue
@@ -361,48 +474,23 @@ foreach entry $macro_gates {
         error "no buffer keeps the clock slew at $gate_pin within $macro_clock_slew ps"
     }
     lassign $chosen feed master_name
-    $input disconnect
-    $input connect $feed
+    attach_feed $buffer $feed $gate_x $gate_y
     $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    puts $handle [format "%s fed from %s through %s, the gate and %s, %.1f ps from the mean, nearest leaf %s %.1f um away" \
+    puts $handle [format "%s fed from %s through %s, the gate and %s, %.1f ps from the centre, nearest leaf %s %.1f um away" \
         $pin_name [$feed getName] $master_name $pin_master $chosen_gap [$best getName] \
         [expr {double($best_distance) / $dbu}]]
 }
 close $handle
 
-# CLOCK SLEW
-# The builder's leaves drive up to fourteen clock gates, whose clock pins are large, and some came out at 55 to 68 ps
-# of slew at SS once routed in r18. Each tree driver whose loads see more than the aim on estimates is sized up, here,
-# so that the balance below evens out the delays it changes.
+# CLOCK SLEW AND TAPS AGAIN
+# The macro feeds load some tree nets, so their drivers are sized again and the taps centred again.
 detailed_placement
 estimate_parasitics -placement
-proc size_for_slew {aim} {
-    global block clock_slew_sizes
-    set sized {}
-    foreach port {clk jtag_tck} {
-        foreach entry [tree_nets [[[$block findBTerm $port] getNet] getName]] {
-            set net [lindex $entry 0]
-            set driver [driver_of $net]
-            if {$driver eq ""} continue
-            set index [lsearch $clock_slew_sizes [[$driver getMaster] getName]]
-            if {$index < 0} continue
-            while {$index < [llength $clock_slew_sizes] - 1} {
-                if {[load_slew $net] <= $aim} break
-                incr index
-                $driver swapMaster [[ord::get_db] findMaster [lindex $clock_slew_sizes $index]]
-                estimate_parasitics -placement
-                lappend sized $driver
-            }
-        }
-    }
-    return [lsort -unique $sized]
-}
 puts "[llength [size_for_slew $clock_slew_estimate]] tree drivers sized up for the clock slew"
-
-# The added loads and sizes are evened out on the tree before the data paths are repaired.
 detailed_placement
-estimate_parasitics -placement
-balance_clock_tree $clock_max_skew
+lassign [balance_taps $taps $clock_tap_sizes $clock_delay_sizes $clock_tap_slew $clock_delay_step $clock_tap_delays] delays window
+puts [format "taps centred again with %d delay buffers: registers' window %.1f ps on estimates" $delays $window]
+fix_tap_delays $taps
 
 save_step cts balance
 

@@ -17,10 +17,20 @@ set ::scan_en_free 1
 # The line store's buses crowd its area on every layer, and the trunk nets that cross it were routed round it: in r18
 # the root net's path to its east load ran north to the die's edge and back. Trunk nets are routed first, on M5 to
 # M7, within a little more than their spanning length.
+# A macro clock pin's own net is routed first too, on M4 to M7: one that reached a pin between two macro columns from
+# the far side was routed 138 um for a 20 um span, at 130 ps of slew.
 set held 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    set layers M5-M7
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isBlock] &&
+            [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+            set layers M4-M7
+        }
+    }
+    if {$layers ne "M4-M7" && ($rule eq "NULL" || [$rule getName] ne "clock_trunk")} continue
     set points {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
@@ -28,7 +38,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     if {[llength $points] < 2} continue
     set span [spanning_length $points]
-    route_first [$net getName] M5-M7 [expr {max(1.1 * $span, $span + 10.0)}]
+    route_first [$net getName] $layers [expr {max(1.1 * $span, $span + 10.0)}]
     incr held
 }
 puts "$held clock trunk nets routed first"
