@@ -79,7 +79,12 @@ $(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/layout_image.tcl flo
 	$(call picture,flow/layout_image.tcl,$(BUILD)/finish/layout_image.log)
 	test -s $@ || { tail -5 $(BUILD)/finish/layout_image.log; echo "$@ was not drawn"; exit 1; }
 
-picture: $(BUILD)/finish/layout.png
+$(BUILD)/finish/clock_tree.png: $(BUILD)/finish/$(TOP).odb flow/clock_image.tcl flow/common.tcl flow/settings.tcl
+	rm -f $@
+	$(call picture,flow/clock_image.tcl,$(BUILD)/finish/clock_image.log)
+	test -s $@ || { tail -5 $(BUILD)/finish/clock_image.log; echo "$@ was not drawn"; exit 1; }
+
+picture: $(BUILD)/finish/layout.png $(BUILD)/finish/clock_tree.png
 
 # EQUIVALENCE
 equivalence: $(BUILD)/check_netlist/$(TOP).odb
