@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {[regexp {^clock_(trunk_root|arm_.*|tap_.*_delay.*)$} [$net getName]]} {
+    if {[regexp {^clock_(trunk_root_net|arm_.*|tap_.*_delay.*)$} [$net getName]]} {
         gui::highlight_net [$net getName] 7
     }
 }

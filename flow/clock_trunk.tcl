@@ -192,6 +192,8 @@ proc place_trunk_cell {name part x y} {
     error "clock trunk: $name has no row at $x $y"
 }
 
+# Nets are named apart from the cells that drive them, since a netlist reader takes a cell and a net of one name as a
+# clash.
 proc connect_net {name iterms} {
     global block
     set net [odb::dbNet_create $block $name]
@@ -226,11 +228,11 @@ foreach tap_point $tap_points arm_point $arm_points {
     }
     set repeater [place_trunk_cell clock_arm_${suffix}_repeater arm {*}[nearest_row_point {*}$middle]]
     lappend repeaters $repeater
-    lappend arm_nets [connect_net clock_arm_$suffix [list [[lindex $arms end] findITerm Y] [$repeater findITerm A]]]
+    lappend arm_nets [connect_net clock_arm_${suffix}_net [list [[lindex $arms end] findITerm Y] [$repeater findITerm A]]]
     lappend arm_nets [connect_net clock_arm_${suffix}_far [list [$repeater findITerm Y] [[lindex $taps end] findITerm A]]]
     incr index
 }
-set root_net [connect_net clock_trunk_root [concat [$root findITerm Y] [lmap arm $arms {$arm findITerm A}]]]
+set root_net [connect_net clock_trunk_root_net [concat [$root findITerm Y] [lmap arm $arms {$arm findITerm A}]]]
 
 # ARM LENGTH
 set arm_length 0.0
@@ -243,7 +245,7 @@ foreach tap_point $tap_points arm_point $arm_points {
 set tap_nets {}
 set tap_load [dict create]
 foreach tap $taps {
-    lappend tap_nets [connect_net [$tap getName] [list [$tap findITerm Y]]]
+    lappend tap_nets [connect_net [$tap getName]_net [list [$tap findITerm Y]]]
     dict set tap_load [$tap getName] {0 0}
 }
 foreach sink $trunk_sinks {
@@ -395,7 +397,7 @@ proc balance_taps {taps tap_sizes delay_sizes slew_aim delay_step max_delays} {
             $feed_net setDoNotTouch 0
             set name [$tap getName]_delay[llength $chain]
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_sizes 0]] $name]
-            set delay_net [odb::dbNet_create $block $name]
+            set delay_net [odb::dbNet_create $block ${name}_net]
             $delay_net setSigType CLOCK
             [$delay findITerm A] connect $feed_net
             [$tap findITerm A] disconnect

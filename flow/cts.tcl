@@ -253,7 +253,7 @@ foreach tap $taps {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] -buffer_cell $clock_trunk_tap \
-            -location [list $x $y] -buffer_name [$tap getName]_split$index -net_name [$tap getName]_split$index
+            -location [list $x $y] -buffer_name [$tap getName]_split$index -net_name [$tap getName]_split${index}_net
         incr index
         incr split_buffers
     }
