@@ -198,10 +198,12 @@ from the nearest register tree through a buffer, and every macro clock pin has a
 aim at the centre of the registers' window, and the taps are centred once more after them. The macro clock pin nets are
 routed first too.
 
-From the clock port a register is 8 to 9 cells deep: root, arm, repeater, one delay buffer on most taps, the tap, one
-or two builder levels, and the clock gate with its leaf buffer. Each cell adds 2 to 3 ps between the early and late
-arrivals, so the trunk has the levels it needs and no more: the arms spread the clock from the centre, the repeaters
-keep every arm wire under 70 um, and the delay buffers even out the taps. Clock gates whose registers spread wider than
+From the clock port most registers are 9 cells deep: root, arm, repeater, a delay buffer, the tap, a split buffer, a
+builder leaf, and the clock gate with its leaf buffer. That is one more than the builder's own tree of r21. Each cell
+adds 2 to 3 ps between the early and late arrivals, and trunks of 6 and 7 levels were tried (r22d to r22m): they left
+the late arrivals 35 to 37 ps apart once routed, or arm wires of 130 um at 72 ps of slew. The repeater keeps every arm
+wire under 70 um, the split buffer keeps a tap's net to six loads, and the delay buffer evens out the taps; each gains
+more than the 2 to 3 ps it costs. Clock gates whose registers spread wider than
 30 um are copied, one copy for each part of at most 30 um and 48 registers, placed at its centre.
 
 =============================== ========================= =====================================================

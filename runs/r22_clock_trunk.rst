@@ -19,10 +19,21 @@ each driven by a buffer. The taps are then centred on the latest tap's register 
 between the repeater and the tap and by the tap's size, once before the macro feeds and once after. Every trunk cell is
 fixed and kept from later repairs, and the trunk's nets and the macro clock pin nets are routed first.
 
-The depth is 7 to 8 cells from the port to a register: root, arm, repeater, tap, one or two builder levels, and the
-clock gate with its buffer, against 8 to 9 in r21. Each level adds 2 to 3 ps between the early and late arrivals
-(r19's record), so the depth was kept at what the trunk needs: one level to spread from the centre, one repeater to
-keep the arm wires short, and the tap.
+Most registers are 9 cells from the port (root, arm, repeater, delay buffer, tap, split buffer, builder leaf, and the
+clock gate with its buffer), one more than in r21. Depth counts through the gap between early and late arrivals,
+2 to 3 ps a cell (r19's record): in r24 the check's 41.8 ps is 25.2 ps of late spread and 16.6 ps more from the
+earliest register's early arrival, against 38.4 and 13.7 ps in r21. Trunks of 6 and 7 levels were tried (r22d to r22m) and left the late arrivals 35 to 37 ps
+apart once routed, or arm wires of 130 um at 72 ps of slew. The repeater, the split buffer and the delay buffer each
+bought more spread than the gap they cost, so the tree has one level more, not fewer.
+
+r21's two ends had two causes. Its latest registers, the packer's gates under ``clkbuf_leaf_39_clk``, sat on the
+builder's longest branch east of the line store, which routing lengthened (r19's record); its earliest, the merger's write
+gate, on a short branch near the centre. The builder balanced both on estimates and routing moved them apart. With the
+trunk each region hangs on a tap whose window is centred on the others', and the tap nets and macro clock pin nets are
+routed first, so routing adds 0.7 ps to the late spread. In r24 the window's ends are ordinary registers under two taps:
+``u_west.port_word[301]`` under tap 8 (latest) and ``u_merger.write_byte_en[24]`` under tap 10 (earliest). r21's root,
+which the flow sized to a BUFx16f after the build, was a BUFx8 in the layout, because the balance that followed sized it
+back; the trunk's root is fixed.
 
 Trials
 ------

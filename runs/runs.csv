@@ -39,3 +39,22 @@ r19n,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant
 r20,2026-12-26,f09bee4,1,finish,0.0,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on a build in the working checkout from r18's placement, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
 r21,2026-12-26,20a5616,1,signoff,0.0,0.0,3.1,0,0,665,59788,15485,"clean-checkout make signoff: SIGNOFF PASS; setup +6.3 ps; own skew check 52.1 / 37.8 / 31.6 ps fails at SS; clock slew met; mutant 103 caught by the MBIST fault run"
 r21,2026-12-26,20a5616,1,release,0.0,0.0,3.1,0,0,665,59788,15485,"signoff run --release on the r21 checkout: SIGNOFF PASS, 29 checks; release 1.1"
+r22a,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial on an uncommitted variant: H-tree of root, two arms and eight taps; no shape has all 11 cells on rows; not built"
+r22b,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: star trunk of 12 taps, clock gates driving their registers directly; the builder left gated nets bare (96 to 103 ps slew); stopped"
+r22c,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps of equal shares, builder on taps and gate nets in one call; skew 150 ps derated at the tree stage"
+r22d,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: builder in two calls; late spread 39.4 / 39.3 / 35.9 ps at build / balance / tree stage"
+r22e,2026-12-26,e5aa7d9,1,finish,,,,,,,,,"trial: arms detoured to one length; late spread 38.5 ps at the tree stage, 49.6 ps routed"
+r22f,2026-12-26,e5aa7d9,1,route,,,,,,,,,"trial: macro feeds kept off tap nets; late spread 62.4 ps at the tree stage, 67.5 ps routed"
+r22g,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: arms at their own length; late spread 75.0 ps at the tree stage (macro pins late)"
+r22h,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: macro feed buffers beside the tap; late spread 45.9 ps at the tree stage"
+r22i,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps balanced by a greedy search with delay buffers; 27.7 ps at the build, 46.8 ps at the tree stage"
+r22j,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: delay nets kept from macro feeds, macros aimed at the window centre; 39.5 ps at the tree stage"
+r22k,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: a tap for the line store's macro gates; 38.5 ps at the build"
+r22l,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps centred on one aim; 26.0 ps at the build, 35.8 ps at the tree stage"
+r22m,2026-12-26,e5aa7d9,1,finish,0.0,0.0,0.0,0,0,,,,"trial: slew sizing before the centring, no tree repair; late spread 26.9 ps at the tree stage, 36.8 ps at the finish; own skew 56.1 / 43.0 / 35.5 ps; 27 pins over 50 ps"
+r22n,2026-12-26,e5aa7d9,1,finish,0.0,0.0,0.0,0,0,,,,"trial: a repeater halfway on every arm; late spread 29.7 / 35.0 ps; own skew 49.7 / 36.9 / 31.2 ps; 23 pins over 50 ps"
+r22o,2026-12-26,cd43f5b,1,cts,,,,,,,,,"trial on the placement of the timing change: taps sized for 32 ps; one tap's subtree 45 ps slower; 46.4 ps at the build; stopped"
+r22p,2026-12-26,cd43f5b,1,cts,,,,,,,,,"trial: up to three delay buffers a tap; 26.1 ps at the tree stage but depth 10 and 333 ps insertion; stopped"
+r22q,2026-12-26,cd43f5b,1,finish,0.0,0.0,0.0,0,0,,,,"trial: tap centres kept on rows; own skew 43.9 / 33.2 / 27.5 ps; 42 pins over 50 ps (tap nets, one macro pin net routed 138 um)"
+r22r,2026-12-26,cd43f5b,1,finish,0.0,0.0,0.0,0,0,,,,"trial: tap loads split, macro clock pin nets routed first; late spread 24.6 ps at the tree stage, 24.9 ps at the finish; own skew 42.7 / 31.8 / 27.1 ps; jtag_tck root 52.8 ps"
+r22s,2026-12-26,39c2bd9,1,finish,0.0,0.0,0.0,0,0,,,,"a build in the working checkout: a buffer at the jtag_tck port; own skew 41.8 / 32.9 / 28.5 ps; clock slew 47.2 ps at most; setup +16.1 ps in the flow"
