@@ -8,7 +8,7 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r21. Figures that depend on the layout are
+The picture is drawn by ``make picture`` from the routed layout of run r24. Figures that depend on the layout are
 collected under `Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
@@ -214,19 +214,19 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout. They are taken from run r21, the whole ``make signoff`` of a clean checkout of
-commit 20a5616, whose layout is the one in the picture (``runs/r21_release_1_1.rst``). Figures that rest on the SRAM
+These figures change with each layout. They are taken from run r24, the whole ``make signoff`` of a clean checkout of
+commit 66bf0a9, whose layout is the one in the picture (``runs/r24_release_1_2.rst``). Figures that rest on the SRAM
 views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                288 ps (r21)       211 ps (r21)       168 ps (r21)
-clk skew                           52.1 ps (r21)      37.8 ps (r21)      31.6 ps (r21)
-sign-off clock latency             258 ps (r21)       190 ps (r21)       151 ps (r21)
-sign-off port skew                 17.8 ps (r21)      10.9 ps (r21)      8.7 ps (r21)
-worst setup slack, estimate        +6.3 ps (r21)
-worst hold slack, estimate                                               +3.1 ps (r21)
+clk insertion delay                313 ps (r24)       235 ps (r24)       191 ps (r24)
+clk skew                           41.8 ps (r24)      32.9 ps (r24)      28.5 ps (r24)
+sign-off clock latency             292 ps (r24)       218 ps (r24)       176 ps (r24)
+sign-off port skew                 11.4 ps (r24)      9.9 ps (r24)       8.9 ps (r24)
+worst setup slack, estimate        +16.3 ps (r24)
+worst hold slack, estimate                                               +2.7 ps (r24)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
@@ -236,15 +236,15 @@ spread over the port registers.
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         59,788 (r21)
-hold cells among them              665 (r21)
-synthesized cells                  51,101 (r21)
-cell and macro area                15,485 um2, 62.0% of the core (r21)
-scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r21)
+cells, taps and fill aside         59,860 (r24)
+hold cells among them              952 (r24)
+synthesized cells                  51,101 (r24)
+cell and macro area                15,681 um2, 62.8% of the core (r24)
+scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r24)
 west pins, centres                 from y = 70.38 to 104.65 um (r18, r21)
 east pins, centres                 from y = 50.06 to 96.30 um (r18, r21)
 south pins, centres                from x = 6.06 to 193.55 um (r18, r21)
-power at the bench's peak          38.8 mW, estimate (r21)
-static IR drop at that power       VDD 1.13%, VSS 1.27% against 2.4%, estimate (r21)
-drop at 1.25 times, make ir        VDD 1.19%, VSS 1.26% against 3%, estimate (r21)
+power at the bench's peak          40.4 mW, estimate (r24)
+static IR drop at that power       VDD 1.16%, VSS 1.31% against 2.4%, estimate (r24)
+drop at 1.25 times, make ir        VDD 1.03%, VSS 1.28% against 3%, estimate (r24)
 ================================== ==============================================================

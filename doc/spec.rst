@@ -152,7 +152,7 @@ Floorplan
 The outline is 2:1, long from west to east, at 53% utilization (standard cells and macros over the core) at the floorplan. The
 floorplan script derived the core from the synthesized cell area and the macro area until RTL freeze, and the outline is now
 fixed: a die of 230.04 x 115.02 um (26,459 um2) and a core of 225.72 x 110.70 um, 2.16 um inside it. After the tree, repair and
-routing the core is 62% full (r21).
+routing the core is 63% full (r24).
 
 ::
 
@@ -209,8 +209,8 @@ more than the 2 to 3 ps it costs. Clock gates whose registers spread wider than
 =============================== ========================= =====================================================
 Budget                          Figure                    Reason
 =============================== ========================= =====================================================
-insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 288 ps in r20
-skew at SS, TT and FF           at most 47 ps             5% of the period; r20 has 52.1, 37.8 and 31.6 ps
+insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 313 ps in r24
+skew at SS, TT and FF           at most 47 ps             5% of the period; r24 has 41.8, 32.9 and 28.5 ps
 clock slew at SS, TT and FF     at most 50 ps             sign-off allows 60 ps at TT; every pin of both trees
 hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the real margin
 =============================== ========================= =====================================================
