@@ -60,3 +60,4 @@ r22r,2026-12-26,cd43f5b,1,finish,0.0,0.0,0.0,0,0,,,,"trial: tap loads split, mac
 r22s,2026-12-26,39c2bd9,1,finish,0.0,0.0,0.0,0,0,,,,"a build in the working checkout: a buffer at the jtag_tck port; own skew 41.8 / 32.9 / 28.5 ps; clock slew 47.2 ps at most; setup +16.1 ps in the flow"
 r23,2026-12-26,26613ab,1,signoff,0.0,0.0,,0,0,,,,"clean-checkout make signoff, stopped: sign-off's netlist reader refused trunk nets named like their cells (power, IR, RTL, structure, crossings and equivalence failed); own clock-tree check 41.8 / 32.9 / 28.5 ps passed"
 r24,2026-12-26,66bf0a9,1,signoff,0.0,0.0,2.7,0,0,952,59860,15681,"clean-checkout make signoff at 12 threads: SIGNOFF PASS; setup +16.3 ps; own skew check 41.8 / 32.9 / 28.5 ps passes; clock slew met; the clock-slew refusal case did not refuse (fixed in e92e659)"
+r24,2026-12-26,66bf0a9,1,release,0.0,0.0,2.7,0,0,952,59860,15681,"signoff run --release on the r24 checkout: SIGNOFF PASS, 29 checks; release 1.2"
