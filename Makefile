@@ -108,6 +108,17 @@ check_floorplan_refuses: detail_place
 		--limits signoff/ide_bridge.limits.toml > $(BUILD)/detail_place/moved_pin.txt
 	grep 'east_first .* left edge' $(BUILD)/detail_place/moved_pin.txt
 
+# An outline other than the settings' must fail the check.
+.PHONY: check_outline_refuses
+check_outline_refuses: detail_place tests/cases/outline_one_row_taller.sed
+	sed -f tests/cases/outline_one_row_taller.sed $(BUILD)/floorplan/$(TOP).def > $(BUILD)/floorplan/taller.def
+	! cmp -s $(BUILD)/floorplan/$(TOP).def $(BUILD)/floorplan/taller.def
+	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/taller.def \
+		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.layout.toml \
+		--limits signoff/ide_bridge.limits.toml > $(BUILD)/floorplan/taller.txt
+	grep 'FAIL  floorplan: die at (0.000, 0.000, 230.580, 115.290) um, setting die_area' $(BUILD)/floorplan/taller.txt
+	grep 'FAIL  floorplan: core at (2.160, 2.160, 228.420, 113.130) um, setting core_area' $(BUILD)/floorplan/taller.txt
+
 # The bench, its coverage and its mutants take most of CI, so sign-off gets more threads than a layout stage beside it.
 SIGNOFF_THREADS := 8
 
@@ -164,7 +175,8 @@ bench_four_state_refuse: $(BUILD)/checks/cells_L.v tests/cases/packer_ready_kept
 	tail -1 $(FOUR_STATE_REFUSE)/refuse.txt
 	grep -l 'u_packer\.g_buffer_check\[[01]\]\.a_result_once' $(FOUR_STATE_REFUSE)/runs/*.log
 
-ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan check_floorplan_refuses
+ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan check_floorplan_refuses \
+	check_outline_refuses
 
 # SIGN-OFF
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs

@@ -150,9 +150,12 @@ Floorplan
 ---------
 
 The outline is 2:1, long from west to east, at 53% utilization (standard cells and macros over the core) at the floorplan. The
-floorplan script derived the core from the synthesized cell area and the macro area until RTL freeze, and the outline is now
-fixed: a die of 230.04 x 115.02 um (26,459 um2) and a core of 225.72 x 110.70 um, 2.16 um inside it. After the tree, repair and
-routing the core is 63% full (r24).
+floorplan script derived the core from the synthesized cell area and the macro area until RTL freeze. The outline is now held
+in the flow's settings (``die_area`` and ``core_area``): a die of 230.04 x 115.02 um (26,459 um2) and a core of
+225.72 x 110.70 um, 2.16 um inside it. A derived outline moves by whole rows, and on r24's netlist 54 um2 more cell area
+would give a die of 230.58 x 115.29 um (26,584 um2), outside the locked die area of 26,400 to 26,460 um2. The floorplan check
+fails when the die or the core (the rows' extent) of the floorplan or the placement differs from the settings. After the
+tree, repair and routing the core is 63% full (r24).
 
 ::
 

@@ -32,8 +32,6 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is exactly 2:1 and the core keeps core_margin inside it, so the core height follows from a quadratic in the die
-# height; it is then rounded to whole rows.
 foreach library [[ord::get_db] getLibs] {
     set found [$library findSite asap7sc7p5t]
     if {$found ne "NULL"} {
@@ -42,20 +40,40 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [um [$site_object getHeight]]
 set site_width [um [$site_object getWidth]]
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set width_over_height [expr {1.0 / $aspect_ratio}]
-set a $width_over_height
-set b [expr {-2.0 * $core_margin * ($width_over_height + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set die_width [expr {$width_over_height * $die_height}]
-set core_width [expr {floor(($die_width - 2.0 * $core_margin) / $site_width) * $site_width}]
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+
+if {[info exists die_area] && [info exists core_area]} {
+    lassign $die_area die_x0 die_y0 die_width die_height
+    lassign $core_area core_x0 core_y0 core_x1 core_y1
+    if {$die_x0 != 0 || $die_y0 != 0} {
+        error "die_area must start at the origin: $die_area"
+    }
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    foreach {size step what} [list $core_height $row_height rows $core_width $site_width sites] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "core_area $core_area is not a whole number of $what"
+        }
+    }
+} elseif {[info exists die_area] || [info exists core_area]} {
+    error "die_area and core_area are set together or not at all"
+} else {
+    # The die is exactly 2:1 and the core keeps core_margin inside it, so the core height follows from a quadratic in
+    # the die height; it is then rounded to whole rows.
+    set core_needed [expr {($cell_area + $macro_area) / $utilization}]
+    set width_over_height [expr {1.0 / $aspect_ratio}]
+    set a $width_over_height
+    set b [expr {-2.0 * $core_margin * ($width_over_height + 1.0)}]
+    set c [expr {4.0 * $core_margin * $core_margin - $core_needed}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
+    set die_height [expr {$core_height + 2.0 * $core_margin}]
+    set die_width [expr {$width_over_height * $die_height}]
+    set core_width [expr {floor(($die_width - 2.0 * $core_margin) / $site_width) * $site_width}]
+    set core_x0 $core_margin
+    set core_y0 $core_margin
+    set core_x1 [expr {$core_x0 + $core_width}]
+    set core_y1 [expr {$core_y0 + $core_height}]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

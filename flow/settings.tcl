@@ -10,6 +10,11 @@ set slvt_share_max 0.25
 set utilization 0.53
 set aspect_ratio 0.5
 set core_margin 2.16
+# The outline is held at its size at RTL freeze. A derived outline moves by whole rows, and on r24's netlist 54 um2
+# more or 10 um2 less cell area would take the die out of the area that the limits allow. Without these two lines the
+# outline is derived from the synthesized area.
+set die_area {0 0 230.04 115.02}
+set core_area {2.16 2.16 227.88 112.86}
 set macro_halo 1.08
 set macro_rows_min 14.0
 set west_units {u_west u_merger u_sequencer u_test u_reset}
