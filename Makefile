@@ -119,6 +119,17 @@ check_outline_refuses: detail_place tests/cases/outline_one_row_taller.sed
 	grep 'FAIL  floorplan: die at (0.000, 0.000, 230.580, 115.290) um, setting die_area' $(BUILD)/floorplan/taller.txt
 	grep 'FAIL  floorplan: core at (2.160, 2.160, 228.420, 113.130) um, setting core_area' $(BUILD)/floorplan/taller.txt
 
+# A source point of sign-off's layout file that the grid did not build must fail the check.
+.PHONY: check_sources_refuses
+check_sources_refuses: detail_place tests/cases/bump_point_moved.sed
+	sed -f tests/cases/bump_point_moved.sed signoff/ide_bridge.layout.toml > $(BUILD)/pdn/moved_point.toml
+	! cmp -s signoff/ide_bridge.layout.toml $(BUILD)/pdn/moved_point.toml
+	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
+		--placed $(BUILD)/detail_place/$(TOP).def --layout $(BUILD)/pdn/moved_point.toml \
+		--limits signoff/ide_bridge.limits.toml --sources $(BUILD)/pdn/sources.toml > $(BUILD)/pdn/moved_point.txt
+	grep 'VDD M9 (113.458, 32.510) only in $(BUILD)/pdn/moved_point.toml' $(BUILD)/pdn/moved_point.txt
+	grep 'FAIL  VDD: 2 source points differ between the two' $(BUILD)/pdn/moved_point.txt
+
 # The bench, its coverage and its mutants take most of CI, so sign-off gets more threads than a layout stage beside it.
 SIGNOFF_THREADS := 8
 
@@ -176,7 +187,7 @@ bench_four_state_refuse: $(BUILD)/checks/cells_L.v tests/cases/packer_ready_kept
 	grep -l 'u_packer\.g_buffer_check\[[01]\]\.a_result_once' $(FOUR_STATE_REFUSE)/runs/*.log
 
 ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan check_floorplan_refuses \
-	check_outline_refuses
+	check_outline_refuses check_sources_refuses
 
 # SIGN-OFF
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
