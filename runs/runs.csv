@@ -1,63 +1,63 @@
-run,date,commit,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,hold_cells,cells,area_um2,note
-r01,2026-12-25,96998bf,2,detail_place,0.0,0.0,,,,,63705,,first full synthesis and placement; slow corner; placement parasitics
-r02,2026-12-25,96998bf,1,detail_place,0.0,0.0,,,,,54304,,same RTL with the package at one lane
-r03,2026-12-25,31c12a0,1,detail_place,0.0,0.0,,,,,54010,14855,placement at one lane; slow corner; placement parasitics; equivalence and early sign-off pass
-r04,2026-12-25,31c12a0,1,global_route,-23.0,-23.0,,0,,,54010,14855,global route of r03 without repair; overflow against physical tracks; 1251 tracks over the adjusted capacity at the line store
-r05,2026-12-25,7c59870,1,global_route,0.0,0.0,6.0,0,stopped,,65595,15792,clock tree and global route with repair (worst setup slack +61.2 ps); detailed route stops at DRT-0073: no macro pin on an M4 track
-r06,2026-12-25,a99f65a,1,finish,0.0,0.0,3.2,0,0,12111,67986,15890,"tree, route and finish to GDS; setup worst +49.0 ps at SS and hold +3.2 ps at FF on extracted wires"
-r07,2026-12-25,ba1d786,1,finish,0.0,0.0,5.8,0,0,13718,70181,16083,r06 with a buffer on every port; skew 65.9 ps at SS
-r08,2026-12-25,6d46ce1,1,signoff,0.0,0.0,2.5,0,0,12111,67986,15890,whole sign-off run on the r06 layout; figures in r08_first_whole_signoff.rst
-r09,2026-12-26,a2f5b51,1,finish,0.0,0.0,5.3,0,0,,73415,,"macros clocked only when accessed (RTL 17d6066), macro gates hung on the tree, trunk on a double rule; skew 86.0 ps at SS; sign-off power 36.4 mW, IR 1.11%/1.25%"
-r10,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,"clock gates copied among their registers (30 um, 48); skew 81.0 ps at SS; worst setup slack +0.9 ps"
-r11,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r10 without tree balancing; skew 143.5 ps at SS
-r12b,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r10 without the trunk rule; skew 103.1 ps at SS
-r12c,2026-12-26,4a426a2,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: copies and leaf clusters at 20 um; skew 82.3 ps at SS
-r14,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: estimates by the extraction rules in the tree build only; skew 84.4 ps at SS
-r15,2026-12-26,0dcb479,1,finish,0.0,0.0,,0,0,,67816,,estimates by the extraction rules from the tree on; skew 88.3 ps at SS; worst setup slack +14.1 ps
-r16,2026-12-26,f1f85e6,1,finish,0.0,0.0,3.0,0,0,731,59051,,"scan chains by clock leaf, hold padding only where missed; skew 64.4 ps at SS; worst setup slack +23.6 ps; 62.0% utilization"
-r16d,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: tree built with -max_skew 0; skew 157.7 ps at SS
-r16e,2026-12-26,f1f85e6,1,finish,0.0,0.0,-13.2,0,0,,,,trial on an uncommitted variant: root left where the builder put it; skew 79.2 ps at SS; hold missed at FF
-r16f,2026-12-26,f1f85e6,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: builder skew limit 47 ps; skew 157.8 ps at SS
-r17,2026-12-26,0832dfd,1,signoff,0.0,0.0,-2.8,0,0,731,59051,15378,clean-checkout make signoff; SIGNOFF FAIL on hold at FF (44 round-key SRAM pins); own skew check 64.4 ps at SS
-r18,2026-12-26,d518aba,1,signoff,0.0,0.0,3.8,0,0,1167,59487,15410,clean-checkout make signoff with the ECO stage; SIGNOFF PASS; setup +26.3 ps; own skew check 64.4 / 52.7 / 46.3 ps fails at SS and TT
-r18,2026-12-26,d518aba,1,release,0.0,0.0,3.8,0,0,1167,59487,15410,"signoff run --release on the r18 checkout: SIGNOFF PASS, 29 checks; release 1.0"
-r19,2026-12-26,15d5d1b,1,finish,0.0,0.0,3.0,0,0,1167,59487,,"r18's layout read step by step (make clock_stages): late spread 32.3 at the build, 34.3 on global routes, 48.7 routed; gap to early arrivals 15.7 ps; own skew 64.4 ps at SS"
-r19a,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers at the driver for far loads of long trunk nets and a BUFx16f root named to the builder; skew 140.0 ps at SS
-r19b,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19a with the builder told to ignore timing; skew 112.9 ps at SS
-r19c,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: BUFx16f root named to the builder; skew 111.6 ps at SS
-r19d,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: every tree net on M4 to M7 within 1.5 times its box; skew 70.4 ps at SS
-r19e,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19d with a 20 ps builder limit; skew 76.8 ps at SS
-r19f,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: root sized after the build and drivers sized for slew; skew 59.3 ps at SS; 308 clock pins over 50 ps
-r19g,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19f with tree nets under 60 um; skew 59.7 / 51.6 / 47.8 ps; 24 clock pins over 50 ps at SS
-r19h,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19g with trunk nets routed first on M5 to M7; skew 50.3 / 38.3 / 32.8 ps; 21 clock pins over 50 ps at SS
-r19i,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19h with BUFx24 for slew and feeds kept off loaded nets; skew 54.3 / 39.3 / 32.1 ps; no clock pin over 50 ps
-r19j,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads and a BUFx16f root named to the builder; skew 127.3 ps at SS
-r19k,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19j with a 20 ps builder limit; skew 102.1 ps at SS
-r19l,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads with the builder's own root; skew 87.9 ps at SS
-r19m,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19f with root arms sized to keep the builder's arrivals; skew 115.4 ps at SS
-r19n,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0,0,,,,trial on an uncommitted variant: r19g with drivers sized again after the balance and kept; skew 138.6 ps at SS
-r20,2026-12-26,f09bee4,1,finish,0.0,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on a build in the working checkout from r18's placement, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
-r21,2026-12-26,20a5616,1,signoff,0.0,0.0,3.1,0,0,665,59788,15485,"clean-checkout make signoff: SIGNOFF PASS; setup +6.3 ps; own skew check 52.1 / 37.8 / 31.6 ps fails at SS; clock slew met; mutant 103 caught by the MBIST fault run"
-r21,2026-12-26,20a5616,1,release,0.0,0.0,3.1,0,0,665,59788,15485,"signoff run --release on the r21 checkout: SIGNOFF PASS, 29 checks; release 1.1"
-r22a,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial on an uncommitted variant: H-tree of root, two arms and eight taps; no shape has all 11 cells on rows; not built"
-r22b,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: star trunk of 12 taps, clock gates driving their registers directly; the builder left gated nets bare (96 to 103 ps slew); stopped"
-r22c,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps of equal shares, builder on taps and gate nets in one call; skew 150 ps derated at the tree stage"
-r22d,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: builder in two calls; late spread 39.4 / 39.3 / 35.9 ps at build / balance / tree stage"
-r22e,2026-12-26,e5aa7d9,1,finish,,,,,,,,,"trial: arms detoured to one length; late spread 38.5 ps at the tree stage, 49.6 ps routed"
-r22f,2026-12-26,e5aa7d9,1,route,,,,,,,,,"trial: macro feeds kept off tap nets; late spread 62.4 ps at the tree stage, 67.5 ps routed"
-r22g,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: arms at their own length; late spread 75.0 ps at the tree stage (macro pins late)"
-r22h,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: macro feed buffers beside the tap; late spread 45.9 ps at the tree stage"
-r22i,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps balanced by a greedy search with delay buffers; 27.7 ps at the build, 46.8 ps at the tree stage"
-r22j,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: delay nets kept from macro feeds, macros aimed at the window centre; 39.5 ps at the tree stage"
-r22k,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: a tap for the line store's macro gates; 38.5 ps at the build"
-r22l,2026-12-26,e5aa7d9,1,cts,,,,,,,,,"trial: taps centred on one aim; 26.0 ps at the build, 35.8 ps at the tree stage"
-r22m,2026-12-26,e5aa7d9,1,finish,0.0,0.0,0.0,0,0,,,,"trial: slew sizing before the centring, no tree repair; late spread 26.9 ps at the tree stage, 36.8 ps at the finish; own skew 56.1 / 43.0 / 35.5 ps; 27 pins over 50 ps"
-r22n,2026-12-26,e5aa7d9,1,finish,0.0,0.0,0.0,0,0,,,,"trial: a repeater halfway on every arm; late spread 29.7 / 35.0 ps; own skew 49.7 / 36.9 / 31.2 ps; 23 pins over 50 ps"
-r22o,2026-12-26,cd43f5b,1,cts,,,,,,,,,"trial on the placement of the timing change: taps sized for 32 ps; one tap's subtree 45 ps slower; 46.4 ps at the build; stopped"
-r22p,2026-12-26,cd43f5b,1,cts,,,,,,,,,"trial: up to three delay buffers a tap; 26.1 ps at the tree stage but depth 10 and 333 ps insertion; stopped"
-r22q,2026-12-26,cd43f5b,1,finish,0.0,0.0,0.0,0,0,,,,"trial: tap centres kept on rows; own skew 43.9 / 33.2 / 27.5 ps; 42 pins over 50 ps (tap nets, one macro pin net routed 138 um)"
-r22r,2026-12-26,cd43f5b,1,finish,0.0,0.0,0.0,0,0,,,,"trial: tap loads split, macro clock pin nets routed first; late spread 24.6 ps at the tree stage, 24.9 ps at the finish; own skew 42.7 / 31.8 / 27.1 ps; jtag_tck root 52.8 ps"
-r22s,2026-12-26,39c2bd9,1,finish,0.0,0.0,0.0,0,0,,,,"a build in the working checkout: a buffer at the jtag_tck port; own skew 41.8 / 32.9 / 28.5 ps; clock slew 47.2 ps at most; setup +16.1 ps in the flow"
-r23,2026-12-26,26613ab,1,signoff,0.0,0.0,,0,0,,,,"clean-checkout make signoff, stopped: sign-off's netlist reader refused trunk nets named like their cells (power, IR, RTL, structure, crossings and equivalence failed); own clock-tree check 41.8 / 32.9 / 28.5 ps passed"
-r24,2026-12-26,66bf0a9,1,signoff,0.0,0.0,2.7,0,0,952,59860,15681,"clean-checkout make signoff at 12 threads: SIGNOFF PASS; setup +16.3 ps; own skew check 41.8 / 32.9 / 28.5 ps passes; clock slew met; the clock-slew refusal case did not refuse (fixed in e92e659)"
-r24,2026-12-26,66bf0a9,1,release,0.0,0.0,2.7,0,0,952,59860,15681,"signoff run --release on the r24 checkout: SIGNOFF PASS, 29 checks; release 1.2"
+run,date,commit,lanes,stage,setup_wns_ps,setup_tns_ps,worst_slack_ps,hold_wns_ps,hold_worst_slack_ps,overflow,drc,hold_cells,cells,area_um2,note
+r01,2026-12-25,96998bf,2,detail_place,0.0,0.0,,,,,,,63705,,first full synthesis and placement; slow corner; placement parasitics
+r02,2026-12-25,96998bf,1,detail_place,0.0,0.0,,,,,,,54304,,same RTL with the package at one lane
+r03,2026-12-25,31c12a0,1,detail_place,0.0,0.0,51.8,,,,,,54010,14855,placement at one lane; slow corner; placement parasitics; equivalence and early sign-off pass
+r04,2026-12-25,31c12a0,1,global_route,-23.0,-23.0,-23.0,,,0,,,54010,14855,global route of r03 without repair; overflow against physical tracks; 1251 tracks over the adjusted capacity at the line store
+r05,2026-12-25,7c59870,1,global_route,0.0,0.0,61.2,0.0,6.0,0,,,65595,15792,clock tree and global route with repair (worst setup slack +61.2 ps); detailed route stops at DRT-0073: no macro pin on an M4 track
+r06,2026-12-25,a99f65a,1,finish,0.0,0.0,49.0,0.0,3.2,0,0,12111,67986,15890,"tree, route and finish to GDS; setup worst +49.0 ps at SS and hold +3.2 ps at FF on extracted wires"
+r07,2026-12-25,ba1d786,1,finish,0.0,0.0,44.1,0.0,5.8,0,0,13718,70181,16083,r06 with a buffer on every port; skew 65.9 ps at SS
+r08,2026-12-25,6d46ce1,1,signoff,0.0,0.0,56.5,0.0,2.5,0,0,12111,67986,15890,whole sign-off run on the r06 layout; figures in r08_first_whole_signoff.rst
+r09,2026-12-26,a2f5b51,1,finish,0.0,0.0,9.4,0.0,5.3,0,0,,73415,,"macros clocked only when accessed (RTL 17d6066), macro gates hung on the tree, trunk on a double rule; skew 86.0 ps at SS; sign-off power 36.4 mW, IR 1.11%/1.25%"
+r10,2026-12-26,4a426a2,1,finish,0.0,0.0,0.9,,,0,0,,,,"clock gates copied among their registers (30 um, 48); skew 81.0 ps at SS; worst setup slack +0.9 ps"
+r11,2026-12-26,4a426a2,1,finish,0.0,0.0,10.1,,,0,0,,,,trial on an uncommitted variant: r10 without tree balancing; skew 143.5 ps at SS
+r12b,2026-12-26,4a426a2,1,finish,0.0,0.0,10.3,,,0,0,,,,trial on an uncommitted variant: r10 without the trunk rule; skew 103.1 ps at SS
+r12c,2026-12-26,4a426a2,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: copies and leaf clusters at 20 um; skew 82.3 ps at SS
+r14,2026-12-26,0dcb479,1,finish,0.0,0.0,1.3,,,0,0,,,,trial on an uncommitted variant: estimates by the extraction rules in the tree build only; skew 84.4 ps at SS
+r15,2026-12-26,0dcb479,1,finish,0.0,0.0,14.1,,,0,0,,67816,,estimates by the extraction rules from the tree on; skew 88.3 ps at SS; worst setup slack +14.1 ps
+r16,2026-12-26,f1f85e6,1,finish,0.0,0.0,23.6,0.0,3.0,0,0,731,59051,,"scan chains by clock leaf, hold padding only where missed; skew 64.4 ps at SS; worst setup slack +23.6 ps; 62.0% utilization"
+r16d,2026-12-26,f1f85e6,1,finish,0.0,0.0,5.6,,,0,0,,,,trial on an uncommitted variant: tree built with -max_skew 0; skew 157.7 ps at SS
+r16e,2026-12-26,f1f85e6,1,finish,0.0,0.0,1.8,-13.2,-13.2,0,0,,,,trial on an uncommitted variant: root left where the builder put it; skew 79.2 ps at SS; hold missed at FF
+r16f,2026-12-26,f1f85e6,1,finish,0.0,0.0,5.5,,,0,0,,,,trial on an uncommitted variant: builder skew limit 47 ps; skew 157.8 ps at SS
+r17,2026-12-26,0832dfd,1,signoff,0.0,0.0,26.3,-2.8,-2.8,0,0,731,59051,15378,clean-checkout make signoff; SIGNOFF FAIL on hold at FF (44 round-key SRAM pins); own skew check 64.4 ps at SS
+r18,2026-12-26,d518aba,1,signoff,0.0,0.0,26.3,0.0,3.8,0,0,1167,59487,15410,clean-checkout make signoff with the ECO stage; SIGNOFF PASS; setup +26.3 ps; own skew check 64.4 / 52.7 / 46.3 ps fails at SS and TT
+r18,2026-12-26,d518aba,1,release,0.0,0.0,26.3,0.0,3.8,0,0,1167,59487,15410,"signoff run --release on the r18 checkout: SIGNOFF PASS, 29 checks; release 1.0"
+r19,2026-12-26,15d5d1b,1,finish,0.0,0.0,,0.0,3.0,0,0,1167,59487,,"r18's layout read step by step (make clock_stages): late spread 32.3 at the build, 34.3 on global routes, 48.7 routed; gap to early arrivals 15.7 ps; own skew 64.4 ps at SS"
+r19a,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: arm buffers at the driver for far loads of long trunk nets and a BUFx16f root named to the builder; skew 140.0 ps at SS
+r19b,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19a with the builder told to ignore timing; skew 112.9 ps at SS
+r19c,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: BUFx16f root named to the builder; skew 111.6 ps at SS
+r19d,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: every tree net on M4 to M7 within 1.5 times its box; skew 70.4 ps at SS
+r19e,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19d with a 20 ps builder limit; skew 76.8 ps at SS
+r19f,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: root sized after the build and drivers sized for slew; skew 59.3 ps at SS; 308 clock pins over 50 ps
+r19g,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19f with tree nets under 60 um; skew 59.7 / 51.6 / 47.8 ps; 24 clock pins over 50 ps at SS
+r19h,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19g with trunk nets routed first on M5 to M7; skew 50.3 / 38.3 / 32.8 ps; 21 clock pins over 50 ps at SS
+r19i,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19h with BUFx24 for slew and feeds kept off loaded nets; skew 54.3 / 39.3 / 32.1 ps; no clock pin over 50 ps
+r19j,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads and a BUFx16f root named to the builder; skew 127.3 ps at SS
+r19k,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19j with a 20 ps builder limit; skew 102.1 ps at SS
+r19l,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: arm buffers for all four root loads with the builder's own root; skew 87.9 ps at SS
+r19m,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19f with root arms sized to keep the builder's arrivals; skew 115.4 ps at SS
+r19n,2026-12-26,15d5d1b,1,finish,0.0,0.0,,,,0,0,,,,trial on an uncommitted variant: r19g with drivers sized again after the balance and kept; skew 138.6 ps at SS
+r20,2026-12-26,f09bee4,1,finish,0.0,0.0,8.5,0.0,3.1,0,0,665,59788,,"the tree and routing fixes of r19i on a build in the working checkout from r18's placement, with hold timed on OpenROAD's extraction and an ECO margin of 3 ps; own skew 52.1 / 37.8 / 31.6 ps; no clock pin over 50 ps; setup +8.5 ps in the flow"
+r21,2026-12-26,20a5616,1,signoff,0.0,0.0,6.3,0.0,3.1,0,0,665,59788,15485,"clean-checkout make signoff: SIGNOFF PASS; setup +6.3 ps; own skew check 52.1 / 37.8 / 31.6 ps fails at SS; clock slew met; mutant 103 caught by the MBIST fault run"
+r21,2026-12-26,20a5616,1,release,0.0,0.0,6.3,0.0,3.1,0,0,665,59788,15485,"signoff run --release on the r21 checkout: SIGNOFF PASS, 29 checks; release 1.1"
+r22a,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial on an uncommitted variant: H-tree of root, two arms and eight taps; no shape has all 11 cells on rows; not built"
+r22b,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: star trunk of 12 taps, clock gates driving their registers directly; the builder left gated nets bare (96 to 103 ps slew); stopped"
+r22c,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: taps of equal shares, builder on taps and gate nets in one call; skew 150 ps derated at the tree stage"
+r22d,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: builder in two calls; late spread 39.4 / 39.3 / 35.9 ps at build / balance / tree stage"
+r22e,2026-12-26,e5aa7d9,1,finish,,,,,,,,,,,"trial: arms detoured to one length; late spread 38.5 ps at the tree stage, 49.6 ps routed"
+r22f,2026-12-26,e5aa7d9,1,route,,,,,,,,,,,"trial: macro feeds kept off tap nets; late spread 62.4 ps at the tree stage, 67.5 ps routed"
+r22g,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: arms at their own length; late spread 75.0 ps at the tree stage (macro pins late)"
+r22h,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: macro feed buffers beside the tap; late spread 45.9 ps at the tree stage"
+r22i,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: taps balanced by a greedy search with delay buffers; 27.7 ps at the build, 46.8 ps at the tree stage"
+r22j,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: delay nets kept from macro feeds, macros aimed at the window centre; 39.5 ps at the tree stage"
+r22k,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: a tap for the line store's macro gates; 38.5 ps at the build"
+r22l,2026-12-26,e5aa7d9,1,cts,,,,,,,,,,,"trial: taps centred on one aim; 26.0 ps at the build, 35.8 ps at the tree stage"
+r22m,2026-12-26,e5aa7d9,1,finish,0.0,0.0,,0.0,,0,0,,,,"trial: slew sizing before the centring, no tree repair; late spread 26.9 ps at the tree stage, 36.8 ps at the finish; own skew 56.1 / 43.0 / 35.5 ps; 27 pins over 50 ps"
+r22n,2026-12-26,e5aa7d9,1,finish,0.0,0.0,,0.0,,0,0,,,,"trial: a repeater halfway on every arm; late spread 29.7 / 35.0 ps; own skew 49.7 / 36.9 / 31.2 ps; 23 pins over 50 ps"
+r22o,2026-12-26,cd43f5b,1,cts,,,,,,,,,,,"trial on the placement of the timing change: taps sized for 32 ps; one tap's subtree 45 ps slower; 46.4 ps at the build; stopped"
+r22p,2026-12-26,cd43f5b,1,cts,,,,,,,,,,,"trial: up to three delay buffers a tap; 26.1 ps at the tree stage but depth 10 and 333 ps insertion; stopped"
+r22q,2026-12-26,cd43f5b,1,finish,0.0,0.0,,0.0,,0,0,,,,"trial: tap centres kept on rows; own skew 43.9 / 33.2 / 27.5 ps; 42 pins over 50 ps (tap nets, one macro pin net routed 138 um)"
+r22r,2026-12-26,cd43f5b,1,finish,0.0,0.0,,0.0,,0,0,,,,"trial: tap loads split, macro clock pin nets routed first; late spread 24.6 ps at the tree stage, 24.9 ps at the finish; own skew 42.7 / 31.8 / 27.1 ps; jtag_tck root 52.8 ps"
+r22s,2026-12-26,39c2bd9,1,finish,0.0,0.0,16.1,0.0,,0,0,,,,"a build in the working checkout: a buffer at the jtag_tck port; own skew 41.8 / 32.9 / 28.5 ps; clock slew 47.2 ps at most; setup +16.1 ps in the flow"
+r23,2026-12-26,26613ab,1,signoff,0.0,0.0,,,,0,0,,,,"clean-checkout make signoff, stopped: sign-off's netlist reader refused trunk nets named like their cells (power, IR, RTL, structure, crossings and equivalence failed); own clock-tree check 41.8 / 32.9 / 28.5 ps passed"
+r24,2026-12-26,66bf0a9,1,signoff,0.0,0.0,16.3,0.0,2.7,0,0,952,59860,15681,"clean-checkout make signoff at 12 threads: SIGNOFF PASS; setup +16.3 ps; own skew check 41.8 / 32.9 / 28.5 ps passes; clock slew met; the clock-slew refusal case did not refuse (fixed in e92e659)"
+r24,2026-12-26,66bf0a9,1,release,0.0,0.0,16.3,0.0,2.7,0,0,952,59860,15681,"signoff run --release on the r24 checkout: SIGNOFF PASS, 29 checks; release 1.2"
