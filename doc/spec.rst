@@ -185,8 +185,13 @@ Clock tree
 
 The clk tree starts with a trunk of our own (``flow/clock_trunk.tcl``). A BUFx12 root beside the core centre drives one
 BUFx24 arm for each of 13 taps; the arms stand around the root, and each reaches its tap through a BUFx24 repeater
-halfway along it. Twelve taps stand at the centres of equal shares of the registers, found by a weighted k-means whose
-centres are kept on rows, so that no tap serves registers on both sides of a macro. The thirteenth tap serves the line
+halfway along it. Twelve taps stand at the centres of groups of registers, found by a weighted k-means whose centres are
+kept on rows, so that no tap serves registers on both sides of a macro. Each clock pin on clk weighs the registers it
+clocks (one for a register, all behind it for a clock gate), and a tap's price rises while it serves more than a twelfth
+of them (1,377 of 16,528 in r24). The prices do not settle in the 100 rounds, so the shares are those of the last round.
+In r24 eleven taps serve 1,219 to 1,536 registers through 89 to 876 clock pins, and the packer's tap serves 2,038 through
+697, the whole east end north of y = 50 um, because the second tap in the east moved west of the line store 15 rounds
+before the end. The taps are centred on one arrival later, and r24 meets its skew budget. The thirteenth tap serves the line
 store's 18 macro clock gates, which stand beside macro columns far from any register tap. The trunk's cells are fixed and
 kept from later repairs, and the trunk's nets are routed first, on M5 to M7 within 1.1 times their spanning length, at
 twice the width and spacing.

@@ -1,9 +1,9 @@
 # CLOCK TRUNK
 # The clk tree starts with a trunk of our own. A root beside the core centre drives one arm buffer for each tap, the
 # arms stand around the root, and each reaches its tap through one repeater halfway. Twelve taps stand at the centres of
-# equal shares of the registers, and one more serves the line store's macro clock gates. The builder works below the
-# taps alone, and the taps are then centred on one arrival by delay buffers and sizes. Sourced by flow/cts.tcl once the
-# clock gates and their copies are placed.
+# groups of registers found by a priced k-means, and one more serves the line store's macro clock gates. The builder
+# works below the taps alone, and the taps are then centred on one arrival by delay buffers and sizes. Sourced by
+# flow/cts.tcl once the clock gates and their copies are placed.
 
 # SINKS
 # Every clock pin on the clk port net, registers and clock gates, weighted by the registers it clocks.
@@ -54,8 +54,11 @@ proc manhattan {a b} {
 
 # TAP PLACES
 # Weighted k-means from a regular grid of starts, with a price on each tap that rises while it serves more registers
-# than its share, so that the taps' subtrees are of one size. Each round moves the centres to the nearest row, so that
-# no tap serves registers on both sides of a macro from a place beside it.
+# than a twelfth of them and falls, not below zero, while it serves fewer. Each round moves the centres to the nearest
+# row, so that no tap serves registers on both sides of a macro from a place beside it. The prices do not settle, so
+# the shares are those of the last round and are not equal. In r24 eleven taps got 1,219 to 1,536 registers and the
+# packer's tap 2,038, the whole east end north of y = 50 um, because the other eastern tap had moved west of the line
+# store 15 rounds before the end.
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]

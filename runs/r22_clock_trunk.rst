@@ -12,7 +12,7 @@ Trunk
 
 A root beside the core centre drives one arm buffer for each tap. The arms stand around the root, and each reaches its
 tap through one repeater halfway, so that no arm wire is longer than about 67 um. Twelve taps stand at the centres of
-equal shares of the registers (a weighted k-means with a price on taps that serve more than their share, each centre
+groups of registers in unequal shares (a weighted k-means with a price on taps serving over a twelfth, each centre
 kept on a row), and a thirteenth serves the line store's 18 macro clock gates. The builder first builds the subtree
 behind every register clock gate and then the tree of each tap. Each tap's loads are split into groups of at most six,
 each driven by a buffer. The taps are then centred on the latest tap's register window, by up to two delay buffers
@@ -34,6 +34,56 @@ routed first, so routing adds 0.7 ps to the late spread. In r24 the window's end
 ``u_west.port_word[301]`` under tap 8 (latest) and ``u_merger.write_byte_en[24]`` under tap 10 (earliest). r21's root,
 which the flow sized to a BUFx16f after the build, was a BUFx8 in the layout, because the balance that followed sized it
 back; the trunk's root is fixed.
+
+Tap shares in r24
+-----------------
+
+Each clock pin on clk is one point of the k-means, weighted by the registers that it clocks: one for a register on the
+net, and every register behind it for a clock gate or gate copy (at most 45 in r24). The shares are thus shares of
+registers, not of clock pins. A tap's price is added to the distance to it. Each round it changes by ``clock_tap_price``
+(5 um) times the tap's registers over a twelfth of all (1,377 of 16,528), less one, so it rises while the tap serves
+more than that and falls while it serves fewer, never below zero. The points go to the taps as the last of the 100
+rounds leaves the centres and prices.
+
+We replayed the k-means on r24's placement, with the tree stage up to the trunk and then the trunk's loop writing out
+each round's weights, prices and centres, in a script outside the repository. It gives the counts of
+``build/cts/clock_trunk.rpt`` exactly:
+
+=== =========== ========== ================ =========== ====================== ========= ======
+Tap Place (um)  Clock pins Registers on clk Clock gates Registers behind gates Registers Shares
+=== =========== ========== ================ =========== ====================== ========= ======
+0   16.2, 45.9  109        6                103         1,309                  1,315     0.95
+1   27.1, 18.1  95         1                94          1,306                  1,307     0.95
+2   59.6, 16.5  105        4                101         1,296                  1,300     0.94
+3   84.6, 22.1  129        7                122         1,264                  1,271     0.92
+4   30.5, 60.5  89         5                84          1,341                  1,346     0.98
+5   57.2, 86.4  278        242              36          1,041                  1,283     0.93
+6   59.9, 47.7  142        9                133         1,307                  1,316     0.96
+7   132.3, 35.5 876        826              50          393                    1,219     0.89
+8   22.3, 93.4  127        80               47          1,182                  1,262     0.92
+9   88.2, 91.4  339        304              35          1,031                  1,335     0.97
+10  117.5, 92.3 263        213              50          1,323                  1,536     1.12
+11  204.3, 78.9 697        623              74          1,415                  2,038     1.48
+all             3,249      2,320            929         14,208                 16,528    12.00
+=== =========== ========== ================ =========== ====================== ========= ======
+
+Eleven taps serve 1,219 to 1,536 registers, and tap 11 serves 2,038. The clock pins differ far more than the
+registers: taps 0 to 4 and 6 clock the sequencer almost wholly through gates (84 to 133 gates, 1 to 9 registers on
+the net), while taps 7 and 11 carry 826 and 623 registers on the net itself.
+
+Tap 11 serves the east end from y = 50 um to the north edge: 1,706 of the packer's registers, 164 of GHASH's, 87 of the
+test unit's and 81 others. East of the line store (x over 178.5 um) there are 2,152 registers, 1.56 shares. For about
+80 rounds two taps shared them, tap 7 in the south-east and tap 11 in the north-east, with 960 to 1,200 each. Both
+stayed under their share, so both kept a price of zero, while the ten other taps' prices rose to 25 to 38 um. The
+unpriced tap 7 then drew registers from the centre, and its centre moved west until, in rounds 84 to 87, it left the
+east for (123, 50) um. From round 85 tap 11 held the whole east end, 2,038 to 2,150 registers. Its price rose by about
+2.5 um a round, to 42.7 um after the 100th round, and on the final centres and prices it would need 38 um more before
+its 661 registers over the share went to taps 7 and 10.
+
+The loop does not settle. The same replay with more rounds, a setting the flow does not use, gave 1,303 to 1,424
+registers a tap after 150 rounds, 1,188 to 1,479 after 200 and 967 to 1,780 after 300. The shares are those of the
+round at which the loop stops, and r24's stopped 15 rounds after tap 11 took the whole east end. The algorithm is
+unchanged: the taps are centred on one arrival after the tree is built, and r24 meets the skew budget with these shares.
 
 Trials
 ------
