@@ -469,15 +469,22 @@ module egress_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (east_fill) begin
-      case (send_state)
-        SEND_HEADER: east_data <= header_beat;
-        SEND_FIRST:  east_data <= {buffer_block[send_buffer][1], buffer_block[send_buffer][0]};
-        SEND_SECOND: east_data <= {buffer_block[send_buffer][3], buffer_block[send_buffer][2]};
-        default:     east_data <= mac_beat;
-      endcase
-    end
+  logic east_clk;
+
+  clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_fill),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    case (send_state)
+      SEND_HEADER: east_data <= header_beat;
+      SEND_FIRST:  east_data <= {buffer_block[send_buffer][1], buffer_block[send_buffer][0]};
+      SEND_SECOND: east_data <= {buffer_block[send_buffer][3], buffer_block[send_buffer][2]};
+      default:     east_data <= mac_beat;
+    endcase
   end
 
   // The port is held low while the core is in reset, whatever the register holds.

@@ -99,10 +99,19 @@ module ghash_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((block_valid && block_ready) || (core_take && blocks_taken == 3'd4)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (block_valid && block_ready) begin
       held_block <= block;
-    end else if (core_take && blocks_taken == 3'd4) begin
+    end else begin
       held_block <= LENGTH_BLOCK;
     end
   end
@@ -113,8 +122,18 @@ module ghash_unit (
   assign core_block = held_block;
   assign core_take = core_valid && core_ready;
 
-  ghash_core u_core (
+  // The core's registers change only in a reset, a start, a take or a multiply, so its whole clock stops outside them.
+  logic core_clk;
+
+  clock_gate u_core_gate (
     .clk         (clk),
+    .enable      (rst || core_start || core_take || core_busy),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
+  ghash_core u_core (
+    .clk         (core_clk),
     .rst         (rst),
     .start       (core_start),
     .hash_key    (key_data[127:0]),

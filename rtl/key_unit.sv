@@ -65,8 +65,18 @@ module key_unit (
   assign h_job_stream = stream;
 
   // KEY SCHEDULE
+  // The schedule's registers change only in a reset, a start or a run, so its whole clock stops outside them.
+  logic expand_clk;
+
+  clock_gate u_expand_gate (
+    .clk         (clk),
+    .enable      (rst || key_start || round_key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (expand_clk)
+  );
+
   aes_key_expand u_expand (
-    .clk             (clk),
+    .clk             (expand_clk),
     .rst             (rst),
     .start           (key_start),
     .key             (key),

@@ -181,18 +181,23 @@ module keystream_engine #(
     end
   end
 
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_load
-    always_ff @(posedge clk) begin
-      if (issue) begin
-        load_block[l] <= issue_block[l];
-      end
+    always_ff @(posedge issue_clk) begin
+      load_block[l] <= issue_block[l];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      load_key <= rk0;
-    end
+  always_ff @(posedge issue_clk) begin
+    load_key <= rk0;
   end
 
   // ROUND-KEY READ

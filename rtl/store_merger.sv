@@ -288,7 +288,16 @@ module store_merger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (|open_entry),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = i + 1; j < ENTRIES; j++) begin
         if (open_entry[i]) begin
