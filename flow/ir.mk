@@ -55,3 +55,22 @@ ir_refuse: $(IR)/activity.vcd $(BUILD)/finish/$(TOP).odb scripts/ir_sources scri
 	if ($(call ir_analysis,$(BUILD)/finish/$(TOP),$(IR)/refuse/inputs.txt,$(IR)/refuse)); then \
 		echo "ir_report passed a layout without VSS bumps"; exit 1; fi
 	grep 'ir: VSS has no sources' $(IR)/refuse/ir.log
+
+# POWER BY GROUP
+# The workload's power at TT split by cell group, clock depth, unit and register clock, with each gate's enabled share.
+.PHONY: power_groups power_groups_refuse
+power_report = LAYOUT=$(BUILD)/finish/$(TOP) POWER_VCD=$(IR)/activity.vcd POWER_SCOPE=$(1) REPORT=$(2) \
+	$(call layout,scripts/power_groups.tcl,$(3))
+
+$(IR)/power_groups.rpt: $(IR)/activity.vcd $(BUILD)/finish/$(TOP).odb scripts/power_groups.tcl $(BACKEND_INPUTS)
+	$(call power_report,$(IR_SCOPE),$@,$(IR)/power_groups.log)
+
+power_groups: $(IR)/power_groups.rpt
+	sed -n '/^By cell group/,/^By unit/p' $<
+
+# A dump read under the wrong scope annotates no pin, which must stop the report.
+power_groups_refuse: $(IR)/activity.vcd $(BUILD)/finish/$(TOP).odb scripts/power_groups.tcl
+	mkdir -p $(IR)/refuse
+	if ($(call power_report,ir_workload/bench,$(IR)/refuse/power_groups.rpt,$(IR)/refuse/power_groups.log)); then \
+		echo "power_groups passed a dump without the design's activity"; exit 1; fi
+	grep 'power_groups: the workload gives activity to' $(IR)/refuse/power_groups.log
