@@ -19,9 +19,11 @@ set macro_feed_buffers [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $macro_clock_
 # A macro clock may be fed from this many nets up the tree, since its gate and buffers come after the feed.
 set macro_feed_levels 8
 
-# Clock gates are copied so that each drives registers within one leaf cluster of the tree.
-set gate_cluster_span 30.0
-set gate_cluster_sinks 48
+# Clock gates are copied so that each drives registers within one leaf cluster of the tree. Each copy's clock pin loads
+# the free clock as much as four or five registers do, so the clusters are as large as the slew allows: at 30 um and 48
+# registers r25a had 1,057 gates and copies, at 40 um and 64 r25c had 645, for 0.83 mW less at TT.
+set gate_cluster_span 40.0
+set gate_cluster_sinks 64
 
 # TRUNK
 # Cells of the clk trunk (flow/clock_trunk.tcl). The root has a small input, so that the clock port's wire stays fast.
@@ -36,6 +38,12 @@ set clock_tap_delays 2
 # Taps and delay buffers are sized for a sharper edge than the rest of the tree: in one layout the tap nets read 40 ps
 # on estimates and up to 58 ps once routed.
 set clock_tap_slew 32
+# On extracted wires in the ECO stage a tap or delay buffer may be sized up to this slew at its loads. A leaf or tap
+# over clock_split_slew, 3 ps inside the check's 50 ps, is mended: a leaf's far loads move to a leaf within
+# clock_move_span, and a tap is sized up.
+set clock_tap_routed_slew 45
+set clock_split_slew 47
+set clock_move_span 30.0
 set clock_tap_fanout 6
 set clock_tap_span 40.0
 set clock_tap_grid {4 3}
@@ -46,10 +54,9 @@ set clock_tap_price 5.0
 # The SDC's 8 ps of hold uncertainty is the real margin. A scan input fed straight from the previous flop meets hold by
 # only a few ps, so a larger margin here buys a delay cell for almost every scan flop.
 set hold_margin 3
-# The ECO stage repairs to the same margin. It once padded to 10 ps because sign-off read hold at FF 6 to 7 ps below
-# the flow on the round-key macros' write-data pins; that gap was the router's extraction, and the ECO stage now times
-# hold on OpenROAD's extraction, as sign-off does.
-set eco_hold_margin 3
+# The ECO stage repairs 1 ps beyond it, on OpenROAD's extraction as sign-off reads it: with the same 3 ps, sign-off read
+# +2.7 ps at FF in r24, under the margin.
+set eco_hold_margin 4
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # CLOCK TREE CHECK

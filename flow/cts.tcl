@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_taps.tcl
 
 open_corners detail_place {slow fast}
 set_layout_dont_use
@@ -28,15 +29,6 @@ estimate_by_extraction_rules $::estimate_rules
 # Every macro clock pin is driven by a clock gate of its own, which is placed beside the pin. The tree builder gives
 # macros a tree of their own, clocked well before the registers, so the gates' clock inputs leave the net for the
 # build. The line store's gates are hung on a trunk tap of their own, the others on the register tree afterwards.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -136,49 +128,6 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 puts "$gates_split clock gates split among their registers, with $gate_copies copies"
-
-# Worst slew among the loads of a net. Feeds that would slow the edge on a tree net for its other loads are not taken:
-# in one layout nine feeds landed on one leaf net, which then drove 92 um to 20 loads at 57 ps of slew.
-proc load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-        }
-    }
-    return $worst
-}
-
-# Nets of a tree from its root, each marked when it drives only tree cells (buffers, inverters and clock gates).
-proc tree_nets {root_name} {
-    set block [ord::get_db_block]
-    set nets {}
-    set pending [list [$block findNet $root_name]]
-    set seen [dict create]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set trunk 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUFx|INVx|CKINVDCx|ICG)} $master_name]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } else {
-                set trunk 0
-            }
-        }
-        lappend nets [list $net $trunk]
-    }
-    return $nets
-}
 
 # CLOCK SLEW
 # The builder's leaves drive up to fourteen clock gates, whose clock pins are large, and some came out at 55 to 68 ps
@@ -459,7 +408,8 @@ foreach entry $macro_gates {
             set pin [get_pins $pin_name]
             if {[get_property $pin slew_max_rise] > $macro_clock_slew} continue
             if {[get_property [get_pins $gate_pin] slew_max_rise] > $macro_clock_slew} continue
-            # A feed that slows its net's edge counts as 20 ps further from the aim.
+            # A feed that slows its net's edge counts as 20 ps further from the aim: in one layout nine feeds landed on
+            # one leaf net, which then drove 92 um to 20 loads at 57 ps of slew.
             set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
             if {[load_slew $feed] > $clock_slew_estimate} {
                 set gap [expr {$gap + 20.0}]

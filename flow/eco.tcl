@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_taps.tcl
 
 # Repairs the setup, hold and slew misses that the routed database still has, on extracted wires, and routes the
 # changed nets again. The finish stage starts from here.
@@ -23,6 +24,100 @@ set before [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at fast" [w
 puts "eco before: $before"
 report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_before.rpt
 
+# CLOCK SLEW ON EXTRACTED WIRES
+# A builder's leaf that drove twelve clock gate copies spread over 93 um gave their clock pins 66 ps of slew at SS once
+# routed (r25e): six of them stand east of the line store, across it from their tap. On a builder's leaf over
+# clock_split_slew, each load farther than clock_move_span from its driver moves to the nearest leaf of the free clock
+# whose driver stands within clock_move_span of it, and the changed nets are routed again. A leaf behind a clock gate
+# would gate the load's clock too, so those are never taken. A leaf is as deep as any other, so the load keeps its
+# arrival to within the taps' centring. A copy of the driver beside those loads was tried first: fed across the store,
+# it clocked them 25 ps late (r25j).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach entry [tree_nets [[[$block findBTerm clk] getNet] getName] 0] {
+    set inst [driver_of [lindex $entry 0]]
+    if {$inst ne "" && [string match clkbuf_leaf_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst $x $y]
+    }
+}
+set span [expr {round($clock_move_span * $dbu)}]
+global_route -start_incremental
+set moved 0
+foreach entry $leaves {
+    lassign $entry driver driver_x driver_y
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL" || [load_slew $net] <= $clock_split_slew} continue
+    puts [format "%s: %.1f ps of slew" [$net getName] [load_slew $net]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $span} continue
+        set best ""
+        foreach other $leaves {
+            lassign $other other_driver other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_driver ne $driver && $distance <= $span && ($best eq "" || $distance < $best_distance)} {
+                set best $other_driver
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "  [[$iterm getInst] getName] has no leaf within $clock_move_span um"
+            continue
+        }
+        set target [[$best findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $target
+        puts "  [[$iterm getInst] getName] moves to [$target getName]"
+        incr moved
+    }
+}
+global_route -end_incremental
+if {$moved > 0} {
+    detailed_route -output_drc $build/eco/drc_moved.rpt
+    write_def $build/eco/moved.def
+    read_routed_parasitics $build/eco/moved.def $build/eco/moved.spef
+}
+puts "$moved clock loads moved for slew"
+
+# CLOCK TAPS ON EXTRACTED WIRES
+# The taps were centred on estimates. Routed, their register windows' centres lay 14.5 ps apart in r25a, and the own
+# skew check read 52.8 ps at SS against 47. Each tap and its delay buffers are sized again on the extracted wires,
+# aimed at the median centre, and a tap still early gets delay buffers up to the tree stage's count. The changed nets
+# are routed again. A delay buffer stands at its tap, so the arm's routed wire keeps its length.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_(\d+|store)$} [$inst getName]]} {
+        lappend taps $inst
+    }
+}
+global_route -start_incremental
+
+# A tap whose loads see more than clock_split_slew is sized up first, as far as the sizes go: the store tap's 105 um net
+# gave 52.4 ps at its far load (r25j).
+foreach tap $taps {
+    set net [[$tap findITerm Y] getNet]
+    set index [lsearch $clock_tap_sizes [[$tap getMaster] getName]]
+    $tap setDoNotTouch 0
+    while {$index >= 0 && $index < [llength $clock_tap_sizes] - 1 && [load_slew $net] > $clock_split_slew} {
+        incr index
+        $tap swapMaster [[ord::get_db] findMaster [lindex $clock_tap_sizes $index]]
+        puts "[$tap getName] sized up to [lindex $clock_tap_sizes $index] for slew"
+    }
+    $tap setDoNotTouch 1
+}
+lassign [balance_taps $taps $clock_tap_sizes $clock_delay_sizes $clock_tap_routed_slew $clock_delay_step \
+    $clock_tap_delays median {}] - window
+puts [format "taps centred on extracted wires: registers' window %.1f ps" $window]
+fix_tap_delays $taps
+global_route -end_incremental
+detailed_route -output_drc $build/eco/drc_taps.rpt
+write_def $build/eco/taps.def
+read_routed_parasitics $build/eco/taps.def $build/eco/taps.spef
+puts [format "eco taps: setup WNS %.1f ps, hold WNS %.1f ps at fast" [worst_slack -max] [worst_slack -min -scene fast]]
+
 # REPAIR
 repair_routed $eco_hold_margin $extraction_rules $build/eco/drc_repair.rpt
 
@@ -34,7 +129,7 @@ read_routed_parasitics $build/eco/repaired.def $build/eco/repaired.spef
 puts [format "eco repaired: hold WNS %.1f ps at fast" [worst_slack -min -scene fast]]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_hold $hold_margin
+repair_hold $eco_hold_margin
 set_layout_dont_use
 detailed_placement
 global_route -end_incremental
