@@ -121,13 +121,38 @@ puts [format "eco taps: setup WNS %.1f ps, hold WNS %.1f ps at fast" [worst_slac
 # REPAIR
 repair_routed $eco_hold_margin $extraction_rules $build/eco/drc_repair.rpt
 
-# HOLD ON SIGN-OFF PARASITICS
+# SLEW AND HOLD ON SIGN-OFF PARASITICS
 # The repair above judges hold on the router's own extraction, which read the macros' write-data pins 7 ps high in
 # r18. Ends that miss the routing margin on OpenROAD's extraction, which is what sign-off reads, are padded once more.
 write_def $build/eco/repaired.def
 read_routed_parasitics $build/eco/repaired.def $build/eco/repaired.spef
 puts [format "eco repaired: hold WNS %.1f ps at fast" [worst_slack -min -scene fast]]
 global_route -start_incremental
+# Slew and load are mended here too, with 3% of the limit in hand: the repair above left a line store net at 322 ps
+# against 320 (r26), which sign-off's electrical check failed. That net's 46 um were routed 311 um round the store, and
+# the repair neither cuts a routed net for its length nor sizes it, so a buffer that still drives a load over the limit
+# is sized up, as far as BUFx24 (311.6 ps on that net).
+repair_design -slew_margin 3 -cap_margin 3
+report_check_types -max_slew -violators > $build/eco/limits_repaired.rpt
+set handle [open $build/eco/limits_repaired.rpt]
+set slew_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin_name limit]} continue
+    set load [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$load eq "NULL"} continue
+    set driver [driver_of [[$load findITerm [file tail $pin_name]] getNet]]
+    if {$driver eq ""} continue
+    set index [lsearch $slew_sizes [[$driver getMaster] getName]]
+    while {$index >= 0 && $index < [llength $slew_sizes] - 1
+            && max([get_property [get_pins $pin_name] slew_max_rise], [get_property [get_pins $pin_name] slew_max_fall])
+            > 0.97 * $limit} {
+        incr index
+        $driver swapMaster [[ord::get_db] findMaster [lindex $slew_sizes $index]]
+        puts "[$driver getName] sized up to [lindex $slew_sizes $index] for the slew at $pin_name"
+    }
+}
+close $handle
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold $eco_hold_margin
 set_layout_dont_use
