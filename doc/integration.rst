@@ -8,7 +8,7 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r24. Figures that depend on the layout are
+The picture is drawn by ``make picture`` from the routed layout of run r28. Figures that depend on the layout are
 collected under `Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
@@ -214,37 +214,37 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout. They are taken from run r24, the whole ``make signoff`` of a clean checkout of
-commit 66bf0a9, whose layout is the one in the picture (``runs/r24_release_1_2.rst``). Figures that rest on the SRAM
+These figures change with each layout. They are taken from run r28, the whole ``make signoff`` of a clean checkout of
+commit 72829e6, whose layout is the one in the picture (``runs/r28_release_1_3.rst``). Figures that rest on the SRAM
 views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                313 ps (r24)       235 ps (r24)       191 ps (r24)
-clk skew                           41.8 ps (r24)      32.9 ps (r24)      28.5 ps (r24)
-sign-off clock latency             292 ps (r24)       218 ps (r24)       176 ps (r24)
-sign-off port skew                 11.4 ps (r24)      9.9 ps (r24)       8.9 ps (r24)
-worst setup slack, estimate        +16.3 ps (r24)
-worst hold slack, estimate                                               +2.7 ps (r24)
+clk insertion delay                331 ps (r28)       249 ps (r28)       203 ps (r28)
+clk skew                           44.7 ps (r28)      34.8 ps (r28)      29.9 ps (r28)
+sign-off clock latency             308 ps (r28)       230 ps (r28)       186 ps (r28)
+sign-off port skew                 13.5 ps (r28)      11.7 ps (r28)      10.8 ps (r28)
+worst setup slack, estimate        +7.4 ps (r28)
+worst hold slack, estimate                                               +4.2 ps (r28)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
-off). The latency is sign-off's mean clock arrival at the registers, which the top balances to, and the port skew its
-spread over the port registers.
+off). The latency is sign-off's mean clock arrival at the 998 port registers, which the top balances to, and the port
+skew its spread over them.
 
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         59,860 (r24)
-hold cells among them              952 (r24)
-synthesized cells                  51,101 (r24)
-cell and macro area                15,681 um2, 62.8% of the core (r24)
-scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r24)
+cells, taps and fill aside         60,288 (r28)
+hold cells among them              1,260 (r28)
+synthesized cells                  50,696 (r28)
+cell and macro area                15,714 um2, 62.9% of the core (r28)
+scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r28)
 west pins, centres                 from y = 70.38 to 104.65 um (r18, r21)
 east pins, centres                 from y = 50.06 to 96.30 um (r18, r21)
 south pins, centres                from x = 6.06 to 193.55 um (r18, r21)
-power at the bench's peak          40.4 mW, estimate (r24)
-static IR drop at that power       VDD 1.16%, VSS 1.31% against 2.4%, estimate (r24)
-drop at 1.25 times, make ir        VDD 1.03%, VSS 1.28% against 3%, estimate (r24)
+power at the bench's peak          37.7 mW, estimate (r28)
+static IR drop at that power       VDD 1.13%, VSS 1.25% against 2.4%, estimate (r28)
+drop at 1.25 times, make ir        VDD 1.06%, VSS 1.25% against 3%, estimate (r28)
 ================================== ==============================================================

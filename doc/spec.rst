@@ -142,6 +142,16 @@ capture 1         0       functional paths at speed
 mbist   0         0       BIST paths into the macros, wrappers on BIST
 ======= ========= ======= ================================================
 
+Register banks that load in few cycles are clocked through a gate (``clock_gate``, an ICG cell) enabled by their own
+load condition, and hold no enable multiplexer. 15,584 of the 16,628 registers stand behind a gate. The gated banks are
+the merger's entries, write stage and entry order, the sequencer's queue entries and counters, the engine's current
+job and its load block and key, the key schedule, the round-key copies, the GHASH core and its input register, the
+packer's buffers, entries and east data beat, and the west port's skid and port words. Each gate is opened by scan_en in
+shift. The registers left on the free clock are mostly the round lane's two stages and the round key, which change in
+about half the cycles of the workload. In r24 the key schedule, the engine's load registers, the GHASH core and input
+register, the merger's entry order and the east data beat were still on the free clock and took 2.0 of the 3.9 mW of
+register power at TT in the workload.
+
 In shift mode the constraints leave scan_en free instead of holding it at 1. The timer passes no clock through a clock gate
 whose test enable is held high, so a held scan_en would leave every gated register untimed. With scan_en free and its 8 ns
 budget, both inputs of every scan flop are timed.
@@ -155,7 +165,7 @@ in the flow's settings (``die_area`` and ``core_area``): a die of 230.04 x 115.0
 225.72 x 110.70 um, 2.16 um inside it. A derived outline moves by whole rows, and on r24's netlist 54 um2 more cell area
 would give a die of 230.58 x 115.29 um (26,584 um2), outside the locked die area of 26,400 to 26,460 um2. The floorplan check
 fails when the die or the core (the rows' extent) of the floorplan or the placement differs from the settings. After the
-tree, repair and routing the core is 63% full (r24).
+tree, repair and routing the core is 63% full (r24 and r28).
 
 ::
 
@@ -191,7 +201,8 @@ clocks (one for a register, all behind it for a clock gate), and a tap's price r
 of them (1,377 of 16,528 in r24). The prices do not settle in the 100 rounds, so the shares are those of the last round.
 In r24 eleven taps serve 1,219 to 1,536 registers through 89 to 876 clock pins, and the packer's tap serves 2,038 through
 697, the whole east end north of y = 50 um, because the second tap in the east moved west of the line store 15 rounds
-before the end. The taps are centred on one arrival later, and r24 meets its skew budget. The thirteenth tap serves the line
+before the end. In r28, whose gate copies are larger and fewer, the twelve taps serve 272 to 2,272 registers. The taps
+are centred on one arrival later, and r24 and r28 meet their skew budget. The thirteenth tap serves the line
 store's 18 macro clock gates, which stand beside macro columns far from any register tap. The trunk's cells are fixed and
 kept from later repairs, and the trunk's nets are routed first, on M5 to M7 within 1.1 times their spanning length, at
 twice the width and spacing.
@@ -201,26 +212,33 @@ and no tree net longer than 60 um: first the subtree behind every register clock
 takes the gates' subtrees as sinks with their own delay. A tap's loads are split into groups of at most six, each driven
 by a buffer at its centre. Tree drivers whose loads see more than 40 ps on estimates are sized up, to a BUFx24 at most.
 The taps are then centred on the latest tap's register window, by up to two delay buffers between the repeater and the
-tap and by the tap's size, within 32 ps of slew on estimates. The other macros (the round keys and the hash key) are fed
+tap and by the tap's size, within 32 ps of slew on estimates. Routed, the taps' centres still drift apart (14.5 ps in
+r25a), so the ECO stage centres them again on extracted wires, aimed at the median tap, by the same sizes and delay
+buffers within 45 ps of slew. Before that it mends clock slew over 47 ps on extracted wires: a tap is sized up, and a
+builder leaf hands each load farther than 30 um from it to the nearest free-clock leaf within 30 um of the load. The other macros (the round keys and the hash key) are fed
 from the nearest register tree through a buffer, and every macro clock pin has a buffer of its own beside it; the feeds
 aim at the centre of the registers' window, and the taps are centred once more after them. The macro clock pin nets are
 routed first too.
 
 From the clock port most registers are 9 cells deep: root, arm, repeater, a delay buffer, the tap, a split buffer, a
-builder leaf, and the clock gate with its leaf buffer. That is one more than the builder's own tree of r21. Each cell
+builder leaf, and the clock gate with its leaf buffer. That is one more than the builder's own tree of r21. In r28 the
+latest registers are 10 cells deep, since a larger gate copy may drive a subtree of two levels. Each cell
 adds 2 to 3 ps between the early and late arrivals, and trunks of 6 and 7 levels were tried (r22d to r22m): they left
 the late arrivals 35 to 37 ps apart once routed, or arm wires of 130 um at 72 ps of slew. The repeater keeps every arm
 wire under 70 um, the split buffer keeps a tap's net to six loads, and the delay buffer evens out the taps; each gains
 more than the 2 to 3 ps it costs. Clock gates whose registers spread wider than
-30 um are copied, one copy for each part of at most 30 um and 48 registers, placed at its centre.
+40 um are copied, one copy for each part of at most 40 um and 64 registers, placed at its centre. A gate's clock pin
+loads the free clock as much as four or five registers, so the parts are as large as the slew allows. At 30 um and 48
+registers the gates and copies numbered 1,057 (r25a), at 40 um and 64 they number 645, for 0.83 mW less at TT.
 
 =============================== ========================= =====================================================
 Budget                          Figure                    Reason
 =============================== ========================= =====================================================
-insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 313 ps in r24
-skew at SS, TT and FF           at most 47 ps             5% of the period; r24 has 41.8, 32.9 and 28.5 ps
+insertion delay at SS           at most 350 ps            a BUFx12 tree of this size gives about 300 ps; 331 ps in r28
+skew at SS, TT and FF           at most 47 ps             5% of the period; r28 has 44.7, 34.8 and 29.9 ps
 clock slew at SS, TT and FF     at most 50 ps             sign-off allows 60 ps at TT; every pin of both trees
-hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the real margin
+hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the real margin; 4 ps in the ECO
+                                                          stage, on the extraction that sign-off reads
 =============================== ========================= =====================================================
 
 The setup budget of a register-to-register path is the period less 28 ps of uncertainty and the 5% derate on both clock

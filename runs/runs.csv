@@ -61,3 +61,20 @@ r22s,2026-12-26,39c2bd9,1,finish,0.0,0.0,16.1,0.0,,0,0,,,,"a build in the workin
 r23,2026-12-26,26613ab,1,signoff,0.0,0.0,,,,0,0,,,,"clean-checkout make signoff, stopped: sign-off's netlist reader refused trunk nets named like their cells (power, IR, RTL, structure, crossings and equivalence failed); own clock-tree check 41.8 / 32.9 / 28.5 ps passed"
 r24,2026-12-26,66bf0a9,1,signoff,0.0,0.0,16.3,0.0,2.7,0,0,952,59860,15681,"clean-checkout make signoff at 12 threads: SIGNOFF PASS; setup +16.3 ps; own skew check 41.8 / 32.9 / 28.5 ps passes; clock slew met; the clock-slew refusal case did not refuse (fixed in e92e659)"
 r24,2026-12-26,66bf0a9,1,release,0.0,0.0,16.3,0.0,2.7,0,0,952,59860,15681,"signoff run --release on the r24 checkout: SIGNOFF PASS, 29 checks; release 1.2"
+r25a,2026-12-26,6f27fcf,1,finish,0.0,0.0,14.1,0.0,3.1,,0,964,60371,,"RTL clock gates on the key schedule, engine load, GHASH core and input, merger entry order and east data; cells outside the macros 13.55 mW at TT (make ir); own skew 52.8 ps at SS, clock slew 50.4 ps: both over"
+r25b,2026-12-26,6f27fcf,1,cts,,,,,,,,,,,"gate copies of 60 um and 96 registers: the trunk's k-means left two taps without registers and the tap balance stopped"
+r25c,2026-12-26,6f27fcf,1,finish,0.0,0.0,11.1,0.0,3.2,,0,1217,60245,,"gate copies of 40 um and 64 registers (645 gates and copies): 12.67 mW at TT; own skew 51.0 ps, clock slew 66.6 ps at four gate clock pins across the line store from their tap"
+r25d,2026-12-26,6f27fcf,1,cts,,,,,,,,,,,"gate copies of 45 um and 72 registers: a tap without registers, the tap balance stopped"
+r25e,2026-12-26,6f27fcf,1,finish,0.0,0.0,15.0,0.0,3.2,,0,1225,60253,,"r25c with the taps centred again on extracted wires in the ECO stage: own skew 43.4 / 35.0 / 31.7 ps at SS / TT / FF; slew 66.6 ps stays; 12.66 mW"
+r25f,2026-12-26,6f27fcf,1,finish,0.0,0.0,25.1,0.0,3.1,,,,,,"r25e with the builder's leaf clusters bounded to 40 um: slews of 54 to 70 ps elsewhere and skew over at SS; not taken"
+r25g,2026-12-26,6f27fcf,1,eco,,,,,,,,,,,"ECO slew mend by a buffer behind the far half of every tree net over 47 ps: the store tap's net took one; taps' window 69.6 ps; stopped"
+r25h,2026-12-26,6f27fcf,1,eco,,,,,,,,,,,"the same on the builder's nets only: taps' window 54.7 ps; stopped"
+r25i,2026-12-26,6f27fcf,1,finish,,,,,,,,,,,"a copy of the leaf driver for the far loads, legalized beside the driver: window 27.1 ps, slew 63.7 ps stays"
+r25j,2026-12-26,6f27fcf,1,finish,,,,,,,,,,,"the copy at the far loads, store tap sized up: fed across the line store, window 46.5 ps"
+r25k,2026-12-26,6f27fcf,1,finish,0.0,0.0,8.2,0.0,4.2,,,,,,"r25j with delay buffers allowed in the routed centring: window 46.5 ps, unchanged"
+r25l,2026-12-26,6f27fcf,1,eco,,,,,,,,,,,"far loads moved to the nearest leaf: one went behind a clock gate; window 73.4 ps; stopped"
+r25m,2026-12-26,05f80ea,1,finish,0.0,0.0,7.6,0.0,4.2,,0,1260,60288,,"moves kept to free-clock leaves: own skew 44.7 / 34.8 / 29.9 ps, clock slew 48.6 ps, 12.66 mW at TT (make ir), IR 1.06% / 1.25%"
+r26,2026-12-26,05f80ea,1,signoff,0.0,0.0,7.6,0.0,4.2,,0,1260,60288,,"clean-checkout make signoff at 12 threads: every own script and refusal case passed; sign-off's electrical check failed at 4 pins of one line-store net, 322 ps against 320 ps at SS (mended in 72829e6); the run was cut off by a machine restart before its verdict"
+r26a,2026-12-26,72829e6,1,eco,0.0,0.0,7.2,0.0,4.2,,,1260,,,"the ECO stage of 72829e6 on r26's routed layout: the line-store net's driver sized to a BUFx24 gives 311.6 ps, the flow's limit report is empty"
+r27,2026-12-26,72829e6,1,signoff,,,,,,,,,,,"clean-checkout make signoff, cut off by a machine restart during layout; no figures"
+r28,2026-12-27,72829e6,1,signoff,0.0,0.0,7.4,0.0,4.2,0,0,1260,60288,15714,"clean-checkout make signoff at 12 threads, 95 minutes, exit 0: SIGNOFF PASS, 28 checks; every own script and refusal case passed; own skew 44.7 / 34.8 / 29.9 ps, clock slew 48.6 ps; 12.66 mW outside the macros at TT (make ir), sign-off power 37.66 mW"
