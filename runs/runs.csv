@@ -78,3 +78,4 @@ r26,2026-12-26,05f80ea,1,signoff,0.0,0.0,7.6,0.0,4.2,,0,1260,60288,,"clean-check
 r26a,2026-12-26,72829e6,1,eco,0.0,0.0,7.2,0.0,4.2,,,1260,,,"the ECO stage of 72829e6 on r26's routed layout: the line-store net's driver sized to a BUFx24 gives 311.6 ps, the flow's limit report is empty"
 r27,2026-12-26,72829e6,1,signoff,,,,,,,,,,,"clean-checkout make signoff, cut off by a machine restart during layout; no figures"
 r28,2026-12-27,72829e6,1,signoff,0.0,0.0,7.4,0.0,4.2,0,0,1260,60288,15714,"clean-checkout make signoff at 12 threads, 95 minutes, exit 0: SIGNOFF PASS, 28 checks; every own script and refusal case passed; own skew 44.7 / 34.8 / 29.9 ps, clock slew 48.6 ps; 12.66 mW outside the macros at TT (make ir), sign-off power 37.66 mW"
+r28,2026-12-27,72829e6,1,release,0.0,0.0,7.4,0.0,4.2,0,0,1260,60288,15714,"signoff run --release -j 12 on the r28 checkout, 59 minutes: SIGNOFF PASS, 29 checks; release 1.3"

@@ -6,118 +6,128 @@ layer as one packet of four 256-bit beats. It is built flat in ASAP7 for 1.0625 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and packets in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst), the ordering models in [doc/model.rst](doc/model.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of r24: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
+![Routed layout of r28: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
 
-The picture is drawn by `make picture` from the routed layout of run r24, and so is the clk tree:
+The picture is drawn by `make picture` from the routed layout of run r28, and so is the clk tree:
 [runs/clock_tree.png](runs/clock_tree.png) colours the registers by the trunk tap that clocks them, and
-[runs/r24_clock_stages.txt](runs/r24_clock_stages.txt) holds the tree's figures by stage (from `make clock_stages`). The
+[runs/r28_clock_stages.txt](runs/r28_clock_stages.txt) holds the tree's figures by stage (cut from `make clock_stages`). The
 static drop maps of each rail at 1.25 times the workload power, drawn by `make ir` from the same layout, are
 [runs/ir/drop_VDD.png](runs/ir/drop_VDD.png) and [runs/ir/drop_VSS.png](runs/ir/drop_VSS.png).
 
 ## Targets and results
 
-Figures come from run r24, a clean-checkout `make signoff` of commit 66bf0a9 (release 1.2), unless the row names another run;
-each run's commit is in [runs/runs.csv](runs/runs.csv), and r24's sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
-SRAM timing rests on the kit's typical-only views (derated by 10%) and SRAM power on the specification's figures, so those
-figures are estimates.
+Figures come from run r28, a clean-checkout `make signoff` of commit 72829e6 (release 1.3), unless the row names another run;
+each run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in [runs/README.rst](runs/README.rst)), and r28's
+sign-off figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by
+10%) and SRAM power on the specification's figures, so those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +16.3 ps (key expansion, `round_key[14]` into `round_key[20]`) | r24, 66bf0a9 |
-| Hold at FF | 8 ps uncertainty | met in all four modes, worst slack +2.7 ps | r24, 66bf0a9 |
-| Clock tree, sign-off | sign-off's clocks check | passes: port skew 11.4 ps at SS, slew 28.2 ps at TT | r24, 66bf0a9 |
-| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 41.8 / 32.9 / 28.5 ps: **met**; insertion 312.6 ps at SS (at most 350) | r24, 66bf0a9 |
-| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 47.2 / 38.8 / 38.1 ps at SS / TT / FF | r24, 66bf0a9 |
-| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r24, 66bf0a9 |
-| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r24, 66bf0a9 |
-| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r24, 66bf0a9 |
-| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r24, 66bf0a9 |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +7.4 ps; the flow repairs setup to 0 ps | r28, 72829e6 |
+| Hold at FF | 8 ps uncertainty, repair margin 3 ps | met in all four modes, worst slack +4.2 ps | r28, 72829e6 |
+| Clock tree, sign-off | sign-off's clocks check | passes: port skew 13.5 ps at SS, slew 29.0 ps at TT | r28, 72829e6 |
+| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 44.7 / 34.8 / 29.9 ps: **met**; insertion 330.5 ps at SS (at most 350) | r28, 72829e6 |
+| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 48.6 / 44.4 / 43.4 ps at SS / TT / FF | r28, 72829e6 |
+| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r28, 72829e6 |
+| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r28, 72829e6 |
+| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r28, 72829e6 |
+| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r28, 72829e6 |
 | Lane count | 1 to 3, nearest 50,000 placed cells | 1 (54,304 placed against 63,705 at 2) | r01, r02 at 96998bf |
-| Cells | about 50,000 placed, ceiling 100,000 | 51,101 synthesized, 59,860 placed after routing, of which 952 hold cells | r24, 66bf0a9 |
-| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um; 62.8% after routing | r24, 66bf0a9 |
-| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r24, 66bf0a9 |
-| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r24, 66bf0a9 |
-| SLVT share | at most 25% of instances | 5.2% | r24, 66bf0a9 |
-| Power on the bench workload | no target | 40.4 mW (estimate) | r24, 66bf0a9 |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.16%, VSS 1.31% at 1x; `make ir`: 1.03%, 1.28% at 1.25x (estimates) | r24, 66bf0a9 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r24, 66bf0a9 |
-| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 98.4%, branches 98.5% by the bench (99.1%, 99.0% with the MBIST fault run); mutants 28 of 30 and 19 of 20 (18 of 20 by the bench alone) | r24, 66bf0a9 |
-| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`), final netlist by sign-off | r24 |
+| Cells | about 50,000 placed, ceiling 100,000 | 50,696 synthesized, 60,288 placed after routing, of which 1,260 hold cells | r28, 72829e6 |
+| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um, held in the settings; cells and macros 15,714 um2, 62.9% of the core, after routing | r28, 72829e6 |
+| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r28, 72829e6 |
+| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r28, 72829e6 |
+| SLVT share | at most 25% of instances | 6.0% | r28, 72829e6 |
+| Power outside the macros, `make ir` (TT, 1x, workload window) | 13.0 mW or less (release 1.3's own goal) | 12.66 mW: clock tree 5.58, registers 2.38, other logic 4.69 (15.33 mW in r24) | r28, 72829e6 |
+| Power on the bench workload, sign-off | no target | 37.7 mW, estimate (40.4 mW in r24) | r28, 72829e6 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.13%, VSS 1.25% at 1x; `make ir`: VDD 1.06%, VSS 1.25% at 1.25x (estimates) | r28, 72829e6 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r28, 72829e6 |
+| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 98.4%, branches 98.1% by the bench (99.1%, 98.6% with the MBIST fault run); mutants 28 of 30 and 19 of 20 (18 of 20 by the bench alone); gate-level runs pass | r28, 72829e6 |
+| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`), final netlist by sign-off | r28, 72829e6 |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 66bf0a9, built in run r24 from a clean checkout with an empty `build/`: `make signoff` (103 minutes
-at 12 threads), then `signoff run signoff/ide_bridge.toml --release` (83 minutes). The record is
-[runs/r24_release_1_2.rst](runs/r24_release_1_2.rst) for the run and [runs/r22_clock_trunk.rst](runs/r22_clock_trunk.rst)
-for the clock trunk, its trials, the setup trace and the four-state fix.
+Release 1.3 is commit 72829e6, built in run r28 from a clean checkout with an empty `build/`: `make signoff` (95 minutes
+at 12 threads), then `signoff run signoff/ide_bridge.toml --release` (59 minutes at 12 threads). The record is
+[runs/r28_release_1_3.rst](runs/r28_release_1_3.rst) for the run and [runs/r25_power_recovery.rst](runs/r25_power_recovery.rst)
+for the power recovery, its trials and the trace of the hold cells. The commits after 72829e6 hold only the run's
+records, pictures and documents.
 
 - `signoff run --release`: **SIGNOFF PASS**, 29 checks passed (record included); frozen, antenna, rebuilt, levels and
   faults have nothing to judge.
-- `make signoff`: sign-off's run gave **SIGNOFF PASS** (28 checks passed, its figures written to `runs/signoff.csv`), and every
-  own check of the layout passed, the clock-tree check among them: 41.8 / 32.9 / 28.5 ps of skew at SS / TT / FF against
-  47 ps, no clock pin over 50 ps of slew. The target still ended with an error, from one refusal case: the clock-slew case
-  weakened the first clock leaf by name, which in this tree drives two registers and stayed within the limit. The case
-  now weakens the leaf with the most loads (e92e659) and, on r24's layout, fails the check as it should. Setup +16.3 ps
-  at SS, hold +2.7 ps at FF, power 40.4 mW and IR drop 1.31% (estimates).
+- `make signoff`: sign-off's run gave **SIGNOFF PASS** (28 checks passed, its figures written to `runs/signoff.csv`), every
+  own script and every refusal case passed, and the target exited 0: skew 44.7 / 34.8 / 29.9 ps at SS / TT / FF against
+  47 ps, no clock pin over 50 ps of slew, setup +7.4 ps at SS, hold +4.2 ps at FF, power 37.7 mW and IR drop 1.25%
+  (estimates).
 
-Signed off: **yes by sign-off**, and every own check of the layout passes; as run, `make signoff` ended with an error
-from the one refusal case above, a test input of the check and not the design, so the release is signed off with that
-caveat written down.
+Signed off: **yes by sign-off**, with every own check of the layout passing and `make signoff` ending without error.
 
-Changes from release 1.1 (commit 20a5616, run r21):
+Changes from release 1.2 (commit 66bf0a9, run r24), which took back 2.67 mW of the power outside the macros
+(`make ir`, TT, 1x: 15.33 to 12.66 mW; sign-off's power 40.4 to 37.7 mW):
 
-- The clk tree starts with a trunk of our own (`flow/clock_trunk.tcl`): a root beside the core centre, one arm and a
-  repeater for each of 13 taps, twelve taps at the centres of equal shares of the registers and one for the line store's
-  macro clock gates. The builder works below the taps only, tap loads are split six to a buffer, and the taps are
-  centred on one arrival by delay buffers and sizes before routing. The trunk and the macro clock pin nets are routed
-  first. The late arrivals at SS spread 25.2 ps at the finish (38.4 ps in r21), and routing adds 0.7 ps to them. The
-  tree is one cell deeper than r21's (9 from the port), which the record explains.
-- The flow times as sign-off does: the port budgets' reference register is chosen again once the wires are known, and a
-  gate's inputs on one signal are timed one by one. The flow's worst slack now matches sign-off's within 0.1 ps on r21's
-  replays, and no FF hold end under 30 ps differs by more than 0.4 ps.
-- The 33 RTL assertions are disabled until their reset reads 0, so the bench is clean in four states
-  (`make bench_four_state`, with a refusal case, both in `make ci`). Synthesis gives the same netlist.
-- r21's worst setup path (`west_stream[1]` into `hit_entry[8]`, +6.3 ps) was traced: its data path lost 61 ps in the
-  repair on global routes, and the clock 3 ps net. The path is no longer the worst.
-- `make picture` also draws the clk tree by tap.
+- RTL clock gates on the registers that loaded every cycle while their data held: the key schedule, the engine's load
+  block and key, the GHASH core and its input register, the merger's entry order and the east data beat. Registers took
+  3.85 mW and now take 2.38 mW; synthesis gives 50,696 cells against 51,101, since the enable multiplexers go. The
+  netlist is proved equal to the RTL, and the bench, coverage and mutant checks pass as before.
+- Clock gate copies of up to 40 um and 64 registers, in place of 30 um and 48: 645 gates and copies load the free clock
+  in place of 1,057 (each gate's clock pin loads it as much as four or five registers), for 0.83 mW less in the tree.
+- The ECO stage mends the clock tree on extracted wires before it repairs setup and hold: a builder leaf hands its far
+  loads to a free-clock leaf within 30 um where its loads see over 47 ps, a tap over it is sized up, and the taps are
+  centred again on the median tap. Routed, the taps' centres had drifted 14.5 ps apart, and the own skew check read
+  52.8 ps at SS with the new gates. The late arrivals at SS now spread 26.1 ps at the finish (25.2 ps in r24).
+- The ECO stage pads hold to 4 ps on the extraction that sign-off reads, since sign-off read +2.7 ps with 3.
+- The ECO stage mends slew and load on that extraction with 3% of the limit in hand, and sizes up, to a BUFx24 at most,
+  a driver whose load still sees over the slew limit: in r26 a line-store net routed round the store reached 322 ps
+  against 320 ps at SS and failed sign-off's electrical check; r28's worst is 310.6 ps.
+- `make power_groups` splits the workload's power by cell group, clock depth, unit and register clock, and lists the
+  registers on a free clock and each gate's enabled share; it refuses a dump that annotates no pin.
+- Loose ends of release 1.2: die and core are held in `flow/settings.tcl`, and the floorplan check fails on another
+  outline (`make check_outline_refuses`); the check also compares sign-off's source points with the bumps that the grid
+  stage builds (`make check_sources_refuses`); `runs/runs.csv` gives each column one meaning, listed in
+  `runs/README.rst`; the specification and the trunk's comment say what the taps' shares really are (they are not
+  equal, and the k-means prices do not settle).
 
-Release 1.1 was commit 20a5616 with run r21 ([runs/r21_release_1_1.rst](runs/r21_release_1_1.rst)): sign-off's release
-run passed, and the own clock-tree check failed at SS (52.1 ps). Release 1.0 was commit d518aba with run r18.
+Release 1.2 was commit 66bf0a9 with run r24 ([runs/r24_release_1_2.rst](runs/r24_release_1_2.rst)), release 1.1 commit
+20a5616 with run r21, release 1.0 commit d518aba with run r18.
 
 ## Status
 
-Sign-off's whole run of the clean checkout r24 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge), and every own check of its layout passes.
+Sign-off's whole run of the clean checkout r28 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge), its release run gives **SIGNOFF PASS** (29 checks, record included),
+and every own check of its layout passes. The pending list `signoff/pending` is empty.
 
 Closed:
 
-- The own clock-tree check: 41.8 / 32.9 / 28.5 ps at SS / TT / FF against 47 ps, by a designed trunk, the third attempt
-  after the builder's settings (r09 to r16f) and the routing of its trunk (r19 to r21). Clock slew within 50 ps at
-  every pin of both trees, at each corner and mode.
-- The four-state assertion failures, by the assertion fix in the RTL.
-- The trace of r21's worst setup path and of the hold ends where the flow and sign-off differed; the flow now times as
-  sign-off does.
-- From earlier rounds: the static IR drop, the scan hold cells, equivalence with x taken strictly, the hand-off views
-  and their read-back check, MBIST fail reporting.
+- Power outside the macros at 12.66 mW against the goal of 13.0 mW, with every target held.
+- The clock-slew refusal case, and the whole `make signoff` target ending without error: every refusal case fails its check as it should (r28).
+- Hold at FF at or above the 3 ps repair margin: +4.2 ps in sign-off.
+- The outline held in the settings, the bump points checked against the grid, one meaning for each column of the runs
+  table, and the taps' shares written as they are.
 
 Open:
 
-- `make signoff` of r24 ended with an error from the clock-slew refusal case, fixed after the run (e92e659). That case
-  and the three that followed it in the target were run by hand on r24's layout and each fails its check, but the whole
-  `make checks_refuse` target was not run again.
-- Hold at FF is +2.7 ps, under the repair's 3 ps margin (met), and the layout has 952 hold cells against r21's 665; the
-  cause was not looked into.
-- The tree is 9 cells deep, one more than r21's, and the trunk's clock power is 6.8 mW at 1x against 5.1 mW.
-- Surviving mutants 5, 7 and 106, each shown to change nothing at the ports in any run the specification allows
-  ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)).
+- Hold cells: 1,260, against 952 in r24 and 665 in r21. The growth from r21 to r24 was traced end by end: west inputs
+  (+194 cells) take a later capture clock from the deeper trunk, and the line store's macro inputs (+91) share only
+  the root with the registers that drive them. Two fixes cut r24's count from 934 to 740 on replays, but use up most of
+  the skew margin and were not run through the own check, so neither is in the flow. With this release's larger gate
+  copies the count rose by about 250 more (964 in r25a, 1,217 in r25c), which was not traced end by end. The cells take
+  0.02 mW.
+- The trunk's k-means prices do not settle, so the taps' shares are those of the last round (272 to 2,272 registers a
+  tap in r28), and larger gate copies (60 um and 96, 45 um and 72) left taps without registers.
+- The own skew check reads 44.7 ps at SS against 47 ps, 2.3 ps of margin.
+- Surviving mutants 5, 7 and 105 (the MBIST start guard, numbered 106 before), each shown to change nothing at the
+  ports in any run the specification allows ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)); the
+  bench is locked for this release, so no test was added.
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
-- CI takes 44 minutes, over the 20-minute aim, mostly in sign-off's mutant step with the extra bench.
+- CI takes 47 minutes (run on 72829e6 beside r28's `make signoff` on the same machine), over the 20-minute aim, mostly
+  in sign-off's bench and mutant steps.
 
 RTL freeze: the RTL was frozen at commit e9d02b3 with LANES = 1, which fixed the die at 230.04 x 115.02 um and the core at
-225.72 x 110.70 um. Since then the RTL has changed twice, at 17d6066 (macro clock gates, for power) and at 7fa6c3c (the
-assertions' reset, for the four-state bench), each with its report as the reason; synthesis gives 51,101 cells.
+225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed three times, at 17d6066 (macro clock
+gates, for power), at 7fa6c3c (the assertions' reset, for the four-state bench) and at 6f27fcf (register clock gates,
+for power), each with its report as the reason; synthesis gives 50,696 cells.
 
 ## Use
 
@@ -128,12 +138,13 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan and scan check, and that check refusing a bad input |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan, outline, source-point and scan check, and that check refusing bad inputs |
 | `make place` | synthesis and layout through detailed placement |
 | `make route`, `make views`, `make checks` | clock trunk and tree, routing, the ECO stage, fill and GDS; hand-off views; the project's own sign-off scripts |
 | `make picture` | the layout picture and the clk tree by tap, from the routed layout |
 | `make ir`, `make check_views` | static IR drop at the specification's power with drop maps; the views read back and compared |
+| `make power_groups` | the workload's power at TT by cell group, clock depth, unit and register clock |
 | `make clock_stages` | the clk tree at every step from its build to the finish: arrivals, level delays, layers, estimate against extraction |
-| `make signoff` | everything from a clean checkout to GDS, every own script, and `signoff run signoff/ide_bridge.toml --record` (about an hour) |
+| `make signoff` | everything from a clean checkout to GDS, every own script, and `signoff run signoff/ide_bridge.toml --record` (under two hours) |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make -C tb/unit unit` | unit testbenches of the AES and GHASH datapath |
