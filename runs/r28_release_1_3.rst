@@ -97,6 +97,16 @@ cells outside the macros    15.33        12.66        -2.67, against the goal of
 sign-off's power_mw         40.38        37.66        -2.73, at TT on the run test=workload
 =========================== ============ ============ ==========================================================
 
+By unit, the top level with the tree and the repair buffers takes 6.83 mW, the engine 2.73 mW and the GHASH unit
+1.72 mW; the other units take 0.06 to 0.40 mW each. 15,584 of the 16,628 registers (93.7%) stand behind a clock gate,
+against 14,208 (85%) in r24, and take 0.65 mW. The 1,044 on the free clock take 1.74 mW, most of it in the round
+lane's two stages (320 bits, 0.82 mW) and the engine's round key (128 bits, 0.26 mW), which change in 0.29 to 0.49 of
+the cycles, so a gate would save little there. 627 of the 645 gates and copies are enabled in under 0.1 of the
+cycles; the GHASH core's copies in 0.36, and the two round-key macro gates in every cycle (the report lists each gate
+with its registers and enabled share). By threshold, the 3,636 SLVT cells take 0.64 mW, of which
+0.16 mW is leakage; that leakage bounds what a swap of the cells with slack to spare to LVT could save, and no swap was
+tried.
+
 The clock tree's power sits mostly on the free clock (5.10 of 5.58 mW), in the 1,382 leaf buffers (3.24 mW) and at
 clock levels 7 to 10. Leakage is 0.25 mW at TT, so a threshold swap on cells with slack to spare would gain little.
 
