@@ -121,8 +121,8 @@ Open:
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
-- CI takes 47 minutes (run on 72829e6 beside r28's `make signoff` on the same machine), over the 20-minute aim, mostly
-  in sign-off's bench and mutant steps.
+- CI takes 48 minutes (`.ci/run` on a clean clone of 4b8f499 with an empty home, alone on the machine; 47 minutes on
+  72829e6 beside r28's `make signoff`), over the 20-minute aim, mostly in sign-off's bench and mutant steps.
 
 RTL freeze: the RTL was frozen at commit e9d02b3 with LANES = 1, which fixed the die at 230.04 x 115.02 um and the core at
 225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed three times, at 17d6066 (macro clock
