@@ -193,8 +193,8 @@ ci: bench bench_four_state bench_four_state_refuse place equivalence early check
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
 # even when an earlier one fails, and the target fails if any of them or the sign-off run does. The run's figures go
 # to runs/signoff.csv.
-OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse check_views check_views_refuse ir ir_refuse power_groups \
-	power_groups_refuse picture
+OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse hold_ends check_views check_views_refuse ir ir_refuse \
+	power_groups power_groups_refuse picture
 
 signoff: route views
 	status=0; \

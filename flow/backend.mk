@@ -112,6 +112,13 @@ check_reset_state: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/cells_L.v $(BUILD)
 	$(call netlist_files,$(BUILD)/checks/reset_state.f,$(BUILD)/finish/$(TOP).v,tb/reset_state_tb.sv)
 	$(call simulate,$(BUILD)/checks/reset_state.f,reset_state_tb,,$(BUILD)/checks/reset_state.log)
 
+# HOLD CELLS BY END
+.PHONY: hold_ends
+hold_ends: $(BUILD)/finish/$(TOP).odb scripts/hold_ends.tcl
+	mkdir -p $(BUILD)/checks
+	$(call check_layout,$(BUILD)/finish/$(TOP),$(BUILD)/checks/hold_ends.txt,scripts/hold_ends.tcl,$(BUILD)/checks/hold_ends.log)
+	cat $(BUILD)/checks/hold_ends.txt
+
 # CLOCK TREE BY STAGE
 # The clk tree on the database of each step from the tree's build to the finish, each on the wires of its step.
 CLOCK_STEPS := cts/steps/build:placement cts/steps/balance:placement cts/$(TOP):placement \
