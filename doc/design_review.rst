@@ -52,3 +52,48 @@ SR-4      rst_n changes east_valid and west_ready asynchronously    medium   The
           into running neighbours.                                           registers before it gates the ports and resets  after each edge)
                                                                              the core.
 ========= ========================================================= ======== =============================================== ===========================================
+
+Clock tree of equal shares
+--------------------------
+
+The plan for a clock tree whose taps serve equal shares of the registers was read before its first trial by a
+reviewer who had the requirements and the planned clocking section only, once with a star trunk (CR) and once with a
+quadrant trunk (CQ). The trials are recorded in ``runs/r29_equal_share_trees.rst``. No trial met the goals, and the
+tree of release 1.3 stays, so the plan's section was not taken into ``doc/spec.rst``.
+
+========= ========================================================= ======== =============================================================== ===================
+Id        Failing case                                              Severity Outcome                                                         Covered by
+========= ========================================================= ======== =============================================================== ===================
+CR-1      Tap sizes span 6 to 12 ps at a tap's load, less than the  high     Confirmed: sized taps left arms and taps 10 to 30 ps apart; the r29a, r29e
+          16 ps between a 20 um and a 128 um arm.                            star's repeaters were sized too and then drove the routed wires
+                                                                             at 81 ps.
+CR-2      Equal shares do not give equal depth: a tap of 36 clock   high     Confirmed as a split level or levels of one load under some     r29g, r29k, r29l
+          pins gets one builder level, one of 234 gets three.                taps (r29g tap 1, r29k tap 3); not fixed by the trials.
+CR-3      The root's best point lies on the round-key macros, so    medium   The root stands on the nearest row (100.8, 69.4 um); its        r29a to r29j
+          the longest arm is about 135 um.                                   longest arm was 123 to 147 um.
+CR-4      A 10 ps store lead is about 6 ps at FF and cannot give 50 high     Confirmed: with the lead, 110 cells still pad paths into the    r29c, r29m
+          ps of macro hold without delay cells.                              store (r29m).
+CR-5      The 300 ps and 40 ps budgets have no margin on the plan's medium   Confirmed: no trial met both; the best were 280.2 ps and 44.9   r29f, r29g
+          own figures.                                                       ps, in different trials.
+CR-6      The ECO move could put a gated register on a free clock.  high     No fault: the move takes loads only from free-clock leaves to   r28 (equivalence),
+                                                                             free-clock leaves (ECO stage, since r25m); the plan's text was  r29a to r29j
+                                                                             loose.
+CR-7      Two taps may differ by 11.6% although each is within 6%.  low      The bound is per tap: the cut gave -2.6% to +2.0%.              r29a to r29l
+CR-8      The regions' size and layout do not follow from the cut   low      Regions taken from the cut on r28's placement; the east region  r29a
+          on the real density.                                               came out 87 x 74 um.
+CR-9      The store tap's centre falls on a macro column.           low      It stands on the nearest row, as in r28.                        r29a to r29j
+CQ-1      The quadrant trunk's stage delays are below the cells'    high     Tap inputs switched at 104 to 140 ps, about 25 ps before the    r29b
+          tables, so 300 ps does not close.                                  star's; insertion 312.8 ps with the east taps late.
+CQ-2      The first two cuts give strips, not four quarters, on     medium   Confirmed: the east quarter spans x 111 to 225 um and its arm   r29b
+          this aspect ratio.                                                 drove the east taps across the line store.
+CQ-3      Root, an arm cell and the store tap land on macros.       medium   Each stands on the nearest row; the east arm stood at the       r29b
+                                                                             store's west edge.
+CQ-4      The store tap cannot be held to a 10 ps lead with its     high     It got delay buffers (one at most) and its window still lay up  r29c, r29e
+          size alone.                                                        to 20 ps from the aim.
+CQ-5      Even at 10 ps the lead leaves hold cells at the store's   medium   Confirmed (CR-4). A store tap beside the writers' taps on one   r29b, r29m
+          inputs.                                                            arm took the cells to 18.
+CQ-6      Tap sizes cannot absorb a builder level between taps.     high     Confirmed (CR-2).                                               r29g, r29k
+CQ-7      The share bound does not hold between two taps.           low      As CR-7.                                                        r29a to r29l
+CQ-8      Centring on the median does not bound the west registers  low      West inputs took 352 to 434 cells in every trial.               r29a to r29n
+          against the mean.
+========= ========================================================= ======== =============================================================== ===================

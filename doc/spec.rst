@@ -202,7 +202,9 @@ of them (1,377 of 16,528 in r24). The prices do not settle in the 100 rounds, so
 In r24 eleven taps serve 1,219 to 1,536 registers through 89 to 876 clock pins, and the packer's tap serves 2,038 through
 697, the whole east end north of y = 50 um, because the second tap in the east moved west of the line store 15 rounds
 before the end. In r28, whose gate copies are larger and fewer, the twelve taps serve 272 to 2,272 registers. The taps
-are centred on one arrival later, and r24 and r28 meet their skew budget. The thirteenth tap serves the line
+are centred on one arrival later, and r24 and r28 meet their skew budget. Taps of equal shares, from a recursive cut of
+the registers at their weighted median, were tried under three kinds of trunk in r29 and not taken: none met the skew,
+insertion and slew budgets together (``runs/r29_equal_share_trees.rst``). The thirteenth tap serves the line
 store's 18 macro clock gates, which stand beside macro columns far from any register tap. The trunk's cells are fixed and
 kept from later repairs, and the trunk's nets are routed first, on M5 to M7 within 1.1 times their spanning length, at
 twice the width and spacing.

@@ -79,3 +79,17 @@ r26a,2026-12-26,72829e6,1,eco,0.0,0.0,7.2,0.0,4.2,,,1260,,,"the ECO stage of 728
 r27,2026-12-26,72829e6,1,signoff,,,,,,,,,,,"clean-checkout make signoff, cut off by a machine restart during layout; no figures"
 r28,2026-12-27,72829e6,1,signoff,0.0,0.0,7.4,0.0,4.2,0,0,1260,60288,15714,"clean-checkout make signoff at 12 threads, 95 minutes, exit 0: SIGNOFF PASS, 28 checks; every own script and refusal case passed; own skew 44.7 / 34.8 / 29.9 ps, clock slew 48.6 ps; 12.66 mW outside the macros at TT (make ir), sign-off power 37.66 mW"
 r28,2026-12-27,72829e6,1,release,0.0,0.0,7.4,0.0,4.2,0,0,1260,60288,15714,"signoff run --release -j 12 on the r28 checkout, 59 minutes: SIGNOFF PASS, 29 checks; release 1.3"
+r29a,2026-12-27,5a83f0e,1,finish,0.0,0.0,9.2,-0.6,-0.6,,0,1035,,,"trial on an uncommitted variant: 16 register taps of equal shares by a recursive weighted cut, star of 17 arms with repeaters sized with the taps; own skew 69.1 / 57.0 / 50.9 ps, insertion 321.8 ps, clock slew 81.0 ps at the store tap's input"
+r29b,2026-12-27,5a83f0e,1,finish,0.0,0.0,32.0,0.0,4.0,,0,746,,,"trial on an uncommitted variant: equal-share taps, quadrant trunk of one root and four arm cells; own skew 68.2 / 55.8 / 50.0 ps, insertion 312.8 ps, clock slew 81.2 ps across the line store"
+r29c,2026-12-27,5a83f0e,1,finish,0.0,0.0,22.2,0.0,4.1,,0,771,,,"trial on an uncommitted variant: arm cells for groups of taps within 45 um, two roots, taps at their regions' centres, store lead 10 ps; own skew 71.4 / 54.4 / 46.2 ps, insertion 306.5 ps, 54 ps of slew at the roots' inputs"
+r29d,2026-12-27,5a83f0e,1,eco,,,,,,,,,,,"trial on an uncommitted variant: r29c with one root, wide regions halved behind their tap; stopped after the ECO stage's centring at a taps' window of 65.1 ps on extracted wires"
+r29e,2026-12-27,5a83f0e,1,finish,0.0,0.0,12.4,0.0,4.1,,0,814,,,"trial on an uncommitted variant: r29d with each half centred on its own; own skew 53.9 / 43.1 / 37.2 ps, insertion 292.3 ps, clock slew 57.8 ps"
+r29f,2026-12-27,5a83f0e,1,finish,0.0,0.0,56.9,0.0,4.1,,0,879,,,"trial on an uncommitted variant: halves of wide regions as taps of their own on the arm; own skew 55.7 / 44.6 / 39.7 ps, insertion 280.2 ps, clock slew 71.0 ps; built at 4 threads"
+r29g,2026-12-27,5a83f0e,1,finish,-1.4,-1.4,-1.4,0.0,4.1,,0,1028,,,"trial on an uncommitted variant: arm cells moved towards the root within reach of their taps; own skew 44.9 / 40.1 / 39.3 ps, insertion 283.4 ps, clock slew 73.8 ps at the far arms"
+r29h,2026-12-27,5a83f0e,1,finish,0.0,0.0,36.7,0.0,4.1,,0,1353,,,"trial on an uncommitted variant: r29g with the taps centred on the latest in the tree stage; late spread 26.2 ps at the tree stage and 70.9 ps at the finish, own skew 83.6 ps"
+r29i,2026-12-27,5a83f0e,1,cts,,,,,,,,,,,"trial on an uncommitted variant: arm cells beside the root, four trunk levels; stopped after the tree stage at 313 ps of insertion delay on estimates"
+r29j,2026-12-27,5a83f0e,1,finish,0.0,0.0,18.9,0.0,4.2,,0,964,,,"trial on an uncommitted variant: r29g with a buffer at the clock port driving two roots; own skew 56.0 / 45.3 / 40.0 ps, insertion 300.2 ps, clock slew 57.7 ps across the line store"
+r29k,2026-12-27,5a83f0e,1,eco,,,,,,,,,,,"trial on an uncommitted variant: r29j with tap loads split only over twelve; stopped after the ECO stage's centring at 53.0 ps"
+r29l,2026-12-27,5a83f0e,1,cts,,,,,,,,,,,"trial on an uncommitted variant: r29k with the builder's buffers of one load taken out; stopped after the tree stage at a window of 69.6 ps on estimates"
+r29m,2026-12-27,5a83f0e,1,finish,0.0,0.0,35.2,0.0,4.1,,0,870,,,"trial on an uncommitted variant of release 1.3's flow: store tap centred 10 ps ahead of the register taps; own skew 51.2 / 39.2 / 32.8 ps, clock slew 54.8 ps; 110 hold cells into the line store against 407"
+r29n,2026-12-27,5a83f0e,1,finish,0.0,0.0,28.8,0.0,4.1,,0,893,,,"trial on an uncommitted variant of release 1.3's flow: r29m with 14 west port clock gates fed a level higher; own skew 53.1 / 40.5 / 35.0 ps, clock slew 58.4 ps"

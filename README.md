@@ -90,6 +90,31 @@ Changes from release 1.2 (commit 66bf0a9, run r24), which took back 2.67 mW of t
 Release 1.2 was commit 66bf0a9 with run r24 ([runs/r24_release_1_2.rst](runs/r24_release_1_2.rst)), release 1.1 commit
 20a5616 with run r21, release 1.0 commit d518aba with run r18.
 
+## Release 1.4: a clock tree of equal shares, not taken
+
+A release 1.4 was to replace release 1.3's clk tree with taps that serve equal shares of the registers by
+construction, for 40 ps of skew at SS (no worse than 34.8 and 29.9 ps at TT and FF), 300 ps of insertion delay, 800
+hold cells and no more clock power, with every other target held. Thirteen trials of three kinds of trunk (a star of
+arms, a quadrant trunk, and arm cells for groups of taps) were built from r28's placement
+([runs/r29_equal_share_trees.rst](runs/r29_equal_share_trees.rst), rows r29a to r29l of the runs table). The plan was
+read for faults before the first trial (CR-1 to CR-9 and CQ-1 to CQ-8 in the design review). No trial met the goals,
+none passed the own clock-tree check, and release 1.3's tree stays in the flow, unchanged.
+
+| Goal | Release 1.3 (r28) | Best trial | What limits it |
+|---|---|---|---|
+| Skew at SS, own check | 44.7 ps | 44.9 ps (r29g), with 40.1 / 39.3 ps at TT / FF and 74 ps of slew | windows of 8 to 24 ps under the taps, and a builder level more under some taps than others |
+| Insertion delay at SS | 330.5 ps | 280.2 ps (r29f), with 55.7 ps of skew and 71 ps of slew | three trunk levels give 280 to 313 ps but 57 to 81 ps of slew on long wires and across the line store |
+| Hold cells | 1,260 | 746 (r29b), with 68.2 ps of skew | the line store's inputs follow the store tap's place in the tree; the west inputs take 350 to 430 in every tree |
+| Clock slew, every pin | 48.6 ps | 56.5 ps (r29c) | the clock port's weak driver, 230 um of die, and 42 um of line store with no rows between the root and the east taps |
+
+The regions of equal shares themselves came out within -2.6% and +2.0% of a share, but east of the line store the
+registers are few and lie round the store and the GHASH key macro, so one region there spans 87 x 74 um and its tree was
+20 to 30 ps late until the region was served by two tap cells, each outside the 10% of a share. The two hold fixes of
+r24, run through the own check on release 1.3's tree, take the hold cells to 870 and 893 but widen the skew to 51.2 and
+53.1 ps at SS (r29m, r29n), so neither is in the flow. `make hold_ends` now sorts the hold cells by the class of end
+they pad, in `make signoff` with the other own scripts. Sign-off, `make ir` and `make power_groups` were not run on the
+trials, which therefore have no power figure.
+
 ## Status
 
 Sign-off's whole run of the clean checkout r28 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
@@ -106,15 +131,17 @@ Closed:
 
 Open:
 
-- Hold cells: 1,260, against 952 in r24 and 665 in r21. The growth from r21 to r24 was traced end by end: west inputs
-  (+194 cells) take a later capture clock from the deeper trunk, and the line store's macro inputs (+91) share only
-  the root with the registers that drive them. Two fixes cut r24's count from 934 to 740 on replays, but use up most of
-  the skew margin and were not run through the own check, so neither is in the flow. With this release's larger gate
-  copies the count rose by about 250 more (964 in r25a, 1,217 in r25c), which was not traced end by end. The cells take
-  0.02 mW.
+- Hold cells: 1,260, against 952 in r24 and 665 in r21. By `make hold_ends` on r28, 407 pad paths into the line store's
+  macros, 432 the west inputs, 167 the scan inputs and 124 other register inputs, against 202, 653 and 95 in r24's
+  trace (runs/r25_power_recovery.rst). The growth after r24 is mostly on the line store's inputs, whose tap has an arm
+  of its own from the root. The two r24 fixes, run
+  through the own check on this tree, take the count to 870 and 893 but widen the skew over its limit (r29m, r29n), so
+  neither is in the flow. The cells take 0.02 mW.
 - The trunk's k-means prices do not settle, so the taps' shares are those of the last round (272 to 2,272 registers a
-  tap in r28), and larger gate copies (60 um and 96, 45 um and 72) left taps without registers.
-- The own skew check reads 44.7 ps at SS against 47 ps, 2.3 ps of margin.
+  tap in r28), and larger gate copies (60 um and 96, 45 um and 72) left taps without registers. Taps of equal shares
+  were tried in r29 and not taken (above).
+- The own skew check reads 44.7 ps at SS against 47 ps, 2.3 ps of margin. No tree of release 1.4's trials did better at
+  all three corners.
 - Surviving mutants 5, 7 and 105 (the MBIST start guard, numbered 106 before), each shown to change nothing at the
   ports in any run the specification allows ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)); the
   bench is locked for this release, so no test was added.
@@ -145,6 +172,7 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | `make ir`, `make check_views` | static IR drop at the specification's power with drop maps; the views read back and compared |
 | `make power_groups` | the workload's power at TT by cell group, clock depth, unit and register clock |
 | `make clock_stages` | the clk tree at every step from its build to the finish: arrivals, level delays, layers, estimate against extraction |
+| `make hold_ends` | the layout's hold cells by the class of end they pad |
 | `make signoff` | everything from a clean checkout to GDS, every own script, and `signoff run signoff/ide_bridge.toml --record` (under two hours) |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make -C tb/unit unit` | unit testbenches of the AES and GHASH datapath |
