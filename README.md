@@ -146,8 +146,8 @@ Open:
   every pin's slew within 50 ps: skew 44.9 / 40.1 / 39.3 ps (r29g), insertion delay 280.2 ps (r29f), 746 hold cells
   (r29b), worst clock slew 56.5 ps (r29c). What limits them: the builder's windows of 8 to 24 ps under each tap and a
   level more under some taps than others; slew on the long and line-store-crossing wires of a three-level trunk, and
-  300 to 322 ps with four levels (r29j still 57.7 ps across the store); the east region of equal shares, 87 x 74 um round the line store and the GHASH key
-  macro. No power figure was taken for the trials.
+  300 to 322 ps with four levels (r29j still 57.7 ps across the store); the east region of equal shares, 87 x 74 um
+  round the line store and the GHASH key macro. No power figure was taken for the trials.
 - Surviving mutants 5, 7 and 105 (the MBIST start guard, numbered 106 before), each shown to change nothing at the
   ports in any run the specification allows ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)); the
   bench is locked for this release, so no test was added.
