@@ -9,7 +9,8 @@ SIGNOFF_CONFIG := signoff/ide_bridge.toml
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: signoff picture model all synth place floorplan pdn taps scan_swap global_place scan_stitch detail_place congestion equivalence \
+.PHONY: signoff picture model all synth place floorplan pdn taps scan_swap global_place spares scan_stitch detail_place \
+	congestion equivalence \
 	early check_floorplan check_floorplan_refuses bench ci clean FORCE
 
 all: place
@@ -52,7 +53,8 @@ $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,taps,$(BUILD)/pdn/$(TOP).odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/taps/$(TOP).odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/$(TOP).odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(TOP).odb))
+$(eval $(call layout_stage,spares,$(BUILD)/global_place/$(TOP).odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares/$(TOP).odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/$(TOP).odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/detail_place/$(TOP).odb))
 $(eval $(call layout_stage,check_netlist,$(BUILD)/detail_place/$(TOP).odb))
@@ -97,16 +99,30 @@ early: detail_place
 
 check_floorplan: detail_place
 	scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
-		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.layout.toml \
+		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.bumps.toml \
 		--limits signoff/ide_bridge.limits.toml
 
 # A pin moved to the wrong edge must fail the check.
 check_floorplan_refuses: detail_place
 	sed -f tests/cases/east_pin_on_west_edge.sed $(BUILD)/detail_place/$(TOP).def > $(BUILD)/detail_place/moved_pin.def
 	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
-		--placed $(BUILD)/detail_place/moved_pin.def --layout signoff/ide_bridge.layout.toml \
+		--placed $(BUILD)/detail_place/moved_pin.def --layout signoff/ide_bridge.bumps.toml \
 		--limits signoff/ide_bridge.limits.toml > $(BUILD)/detail_place/moved_pin.txt
 	grep 'east_first .* left edge' $(BUILD)/detail_place/moved_pin.txt
+
+# A spare cluster left out, or a spare input left open, must fail the check.
+.PHONY: check_spares_refuses
+check_spares_refuses: detail_place tests/cases/spare_cluster_missing.sed tests/cases/spare_input_open.sed
+	for case in spare_cluster_missing spare_input_open; do \
+		sed -f tests/cases/$$case.sed $(BUILD)/detail_place/$(TOP).def > $(BUILD)/detail_place/$$case.def; \
+		! cmp -s $(BUILD)/detail_place/$(TOP).def $(BUILD)/detail_place/$$case.def || exit 1; \
+		if scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
+			--placed $(BUILD)/detail_place/$$case.def --layout signoff/ide_bridge.bumps.toml \
+			--limits signoff/ide_bridge.limits.toml > $(BUILD)/detail_place/$$case.txt; then \
+			echo "check_floorplan passed $$case"; exit 1; fi; \
+	done
+	grep 'no spare cluster at (45.02, 47.51)' $(BUILD)/detail_place/spare_cluster_missing.txt
+	grep 'spare_07_nand2_1 input B is open, not tied low by spare_07_low' $(BUILD)/detail_place/spare_input_open.txt
 
 # An outline other than the settings' must fail the check.
 .PHONY: check_outline_refuses
@@ -114,7 +130,7 @@ check_outline_refuses: detail_place tests/cases/outline_one_row_taller.sed
 	sed -f tests/cases/outline_one_row_taller.sed $(BUILD)/floorplan/$(TOP).def > $(BUILD)/floorplan/taller.def
 	! cmp -s $(BUILD)/floorplan/$(TOP).def $(BUILD)/floorplan/taller.def
 	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/taller.def \
-		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.layout.toml \
+		--placed $(BUILD)/detail_place/$(TOP).def --layout signoff/ide_bridge.bumps.toml \
 		--limits signoff/ide_bridge.limits.toml > $(BUILD)/floorplan/taller.txt
 	grep 'FAIL  floorplan: die at (0.000, 0.000, 230.580, 115.290) um, setting die_area' $(BUILD)/floorplan/taller.txt
 	grep 'FAIL  floorplan: core at (2.160, 2.160, 228.420, 113.130) um, setting core_area' $(BUILD)/floorplan/taller.txt
@@ -122,8 +138,8 @@ check_outline_refuses: detail_place tests/cases/outline_one_row_taller.sed
 # A source point of sign-off's layout file that the grid did not build must fail the check.
 .PHONY: check_sources_refuses
 check_sources_refuses: detail_place tests/cases/bump_point_moved.sed
-	sed -f tests/cases/bump_point_moved.sed signoff/ide_bridge.layout.toml > $(BUILD)/pdn/moved_point.toml
-	! cmp -s signoff/ide_bridge.layout.toml $(BUILD)/pdn/moved_point.toml
+	sed -f tests/cases/bump_point_moved.sed signoff/ide_bridge.bumps.toml > $(BUILD)/pdn/moved_point.toml
+	! cmp -s signoff/ide_bridge.bumps.toml $(BUILD)/pdn/moved_point.toml
 	! scripts/check_floorplan --settings flow/settings.tcl --floorplan $(BUILD)/floorplan/$(TOP).def \
 		--placed $(BUILD)/detail_place/$(TOP).def --layout $(BUILD)/pdn/moved_point.toml \
 		--limits signoff/ide_bridge.limits.toml --sources $(BUILD)/pdn/sources.toml > $(BUILD)/pdn/moved_point.txt
@@ -187,7 +203,7 @@ bench_four_state_refuse: $(BUILD)/checks/cells_L.v tests/cases/packer_ready_kept
 	grep -l 'u_packer\.g_buffer_check\[[01]\]\.a_result_once' $(FOUR_STATE_REFUSE)/runs/*.log
 
 ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan check_floorplan_refuses \
-	check_outline_refuses check_sources_refuses
+	check_spares_refuses check_outline_refuses check_sources_refuses
 
 # SIGN-OFF
 # The whole run from the routed layout, with the project's own scripts; about an hour, outside CI. Every script runs
@@ -209,7 +225,7 @@ model:
 	$(MAKE) -C model run negative
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn taps scan_swap global_place scan_stitch detail_place \
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn taps scan_swap global_place spares scan_stitch detail_place \
 		global_route check_netlist equivalence signoff_early signoff_bench cts route eco finish views checks)
 
 FORCE:

@@ -246,6 +246,32 @@ hold margin in repair           3 ps over the SDC's 8 ps  the uncertainty is the
 The setup budget of a register-to-register path is the period less 28 ps of uncertainty and the 5% derate on both clock
 branches beyond their common point, about 10 ps on a 300 ps tree whose branches part near the leaves.
 
+Spare cells
+-----------
+
+Release 1.5 holds spare cells for fixes in metal. They are generic, and the spare plan was fixed before the change of
+release 1.6 was designed.
+
+- A cluster is 14 LVT cells: 2 INVx1, 2 NAND2x1, 2 NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AO22x1, a BUFx2, an
+  HB1xp67 delay cell, an SDFHx1 scan flop and a TIELOx1 tie cell. They sit in one row, 5.40 um long, 1.46 um2 in all.
+- The clusters lie on a 20 um grid, half a pitch off the core centre, so that the trunk root and its arm cells, which take
+  the free sites nearest the centre, stay about 10 um from the nearest cluster. A point counts where one row holds the
+  whole cluster, 1 um clear of the core edge and of every macro halo. On this floorplan that leaves 40 points: 560 cells
+  and 58.3 um2, 0.23% of the core. The west and east columns of points, 2.9 um from the core edge, fall out, which keeps
+  the clusters away from the port registers.
+- Each cluster's tie cell drives every input of its logic cells and the flop's data input. Every logic output is open.
+- The logic spares are placed at their points after global placement, before the chains are stitched, and are fixed and
+  dont_touch, so that detailed placement, repair, the tree and fill work round them. The tie nets are dont_touch too.
+- The spare flop is left free. Its clock pin joins the free clk net, so the tree builder takes it as one more sink on the
+  nearest leaf, and the chains take it like any other register (16 chains of 1,034 or 1,035 flops). An ECO that uses the
+  flop therefore does not touch the tree, and the flop stays testable.
+- The floorplan and scan check derives the grid again from the settings and the placed macros and counts the clusters by
+  point and kind. Every input must be on its cluster's tie net and every output open. Two cases in ``tests/cases/`` (a
+  cluster taken out, an input taken off its tie net) must fail it.
+
+The cell ceiling and the held outline leave room for the spares: the 560 cells are 1% of the placed cells, and the core
+stays 2.16 um inside the same die.
+
 Power grid
 ----------
 
@@ -282,6 +308,8 @@ Test
   location after placement and stitched again by clock leaf once the tree stands, so that a scan input is fed from a flop
   on the same leaf: in r16 1,146 of 16,500 scan inputs crossed leaves, and in r21 the layout has 665 hold cells in all. Clock gates are ICG cells
   whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
-- The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. MBIST runs a March C-
+- The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. In release 1.5 the
+  counter holds every drop since the core reset. In release 1.6 it clears in the cycle in which the core takes its copy for
+  the TAP, and a drop in that cycle is the first of the new count (see the metal-only ECO below). MBIST runs a March C-
   test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.
 - SLVT is at most 25% of instances, LVT is unrestricted.

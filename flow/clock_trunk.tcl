@@ -107,6 +107,25 @@ for {set round 0} {$round < $clock_tap_rounds} {incr round} {
         incr index
     }
 }
+# Two centres can end on one point, and the one that loses every tie is left without sinks. It is dropped with its arm.
+set served [lrepeat [llength $centres] 0]
+foreach sink $trunk_sinks {
+    lassign $sink iterm x y weight
+    set best [nearest_centre $x $y $centres $prices]
+    lset served $best 1
+}
+set kept_centres {}
+set kept_prices {}
+foreach centre $centres price $prices used $served {
+    if {$used} {
+        lappend kept_centres $centre
+        lappend kept_prices $price
+    } else {
+        puts [format "clock trunk: no sinks left for the tap at %.1f %.1f um, dropped" {*}$centre]
+    }
+}
+set centres $kept_centres
+set prices $kept_prices
 set tap_points [lmap centre $centres {nearest_row_point {*}$centre}]
 
 # STORE TAP

@@ -156,6 +156,17 @@ proc size_for_slew {aim} {
     return [lsort -unique $sized]
 }
 
+# SPARE FLOPS
+# The spare flops stay out of the trunk's groups and the builder's trees, which they would shift for no function. Each
+# takes the nearest register leaf once the trees stand.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_flops $inst
+    }
+}
+
 # TRUNK AND TREES
 source flow/clock_trunk.tcl
 detailed_placement
@@ -278,6 +289,26 @@ proc leaf_nets {root_name} {
     }
     dict values $leaves
 }
+
+set register_leaves {}
+foreach net [leaf_nets [[[$block findBTerm clk] getNet] getName]] {
+    lappend register_leaves [list $net [driver_of $net]]
+}
+foreach flop $spare_flops {
+    lassign [$flop getLocation] x y
+    set best ""
+    foreach entry $register_leaves {
+        lassign $entry net driver
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$flop findITerm CLK] connect $best
+}
+puts "[llength $spare_flops] spare flops on their nearest register leaves"
 
 # Centre of the flops' late clock arrivals, which the macros are matched to, so that a macro widens the window least.
 proc flop_window_centre {} {

@@ -52,6 +52,9 @@ foreach entry $leaves {
     puts [format "%s: %.1f ps of slew" [$net getName] [load_slew $net]]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        # A tree buffer under the leaf stays, since the nearest leaf may be its own output: moved, the leaf buffers of
+        # r30a drove their own inputs.
+        if {[regexp {^(BUFx|INVx|CKINVDCx|HB\dx)} [[[$iterm getInst] getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
         if {abs($x - $driver_x) + abs($y - $driver_y) <= $span} continue
         set best ""
@@ -94,6 +97,18 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# A leaf still over clock_split_slew, one that drives further tree buffers, is sized up as far as the tree's sizes go.
+foreach entry $leaves {
+    set driver [lindex $entry 0]
+    set net [[$driver findITerm Y] getNet]
+    set index [lsearch $clock_slew_sizes [[$driver getMaster] getName]]
+    while {$index >= 0 && $index < [llength $clock_slew_sizes] - 1 && [load_slew $net] > $clock_split_slew} {
+        incr index
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_slew_sizes $index]]
+        puts "[$driver getName] sized up to [lindex $clock_slew_sizes $index] for slew"
+    }
+}
 
 # A tap whose loads see more than clock_split_slew is sized up first, as far as the sizes go: the store tap's 105 um net
 # gave 52.4 ps at its far load (r25j).

@@ -2,7 +2,7 @@ IR := $(BUILD)/ir
 IR_SCALE := 1.25
 IR_LIMIT_PCT := 3.0
 IR_SCOPE := ir_workload/bench/dut
-IR_LAYOUT_TOML := signoff/$(TOP).layout.toml
+IR_LAYOUT_TOML := signoff/$(TOP).bumps.toml
 IR_LIMITS_TOML := signoff/$(TOP).limits.toml
 IR_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
 	$(DESIGN_JSON))
@@ -50,8 +50,8 @@ ir: $(IR)/summary.txt scripts/ir_map.py
 # A rail without bumps must stop the analysis.
 ir_refuse: $(IR)/activity.vcd $(BUILD)/finish/$(TOP).odb scripts/ir_sources scripts/ir_report.tcl
 	mkdir -p $(IR)/refuse
-	sed -f tests/cases/ir_no_vss_bumps.sed $(IR_LAYOUT_TOML) > $(IR)/refuse/layout.toml
-	scripts/ir_sources --layout $(IR)/refuse/layout.toml --limits $(IR_LIMITS_TOML) > $(IR)/refuse/inputs.txt
+	sed -f tests/cases/ir_no_vss_bumps.sed $(IR_LAYOUT_TOML) > $(IR)/refuse/bumps.toml
+	scripts/ir_sources --layout $(IR)/refuse/bumps.toml --limits $(IR_LIMITS_TOML) > $(IR)/refuse/inputs.txt
 	if ($(call ir_analysis,$(BUILD)/finish/$(TOP),$(IR)/refuse/inputs.txt,$(IR)/refuse)); then \
 		echo "ir_report passed a layout without VSS bumps"; exit 1; fi
 	grep 'ir: VSS has no sources' $(IR)/refuse/ir.log

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage global_place
+open_stage spares
 set block [ord::get_db_block]
 
 # SCAN FLOPS

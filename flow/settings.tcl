@@ -55,6 +55,25 @@ set place_density 0.65
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
+# SPARES
+# Clusters on a 20 um grid, each cell LVT and tied low by its own tie cell. A cluster keeps 1 um from the core edge and
+# from every macro halo.
+set spare_pitch 20.0
+set spare_margin 1.0
+set spare_cells {
+    inv INVx1 2
+    nand2 NAND2x1 2
+    nor2 NOR2x1 2
+    and2 AND2x2 1
+    or2 OR2x2 1
+    xor2 XOR2x1 1
+    ao22 AO22x1 1
+    buf BUFx2 1
+    delay HB1xp67 1
+    flop SDFHx1 1
+}
+set spare_tie TIELOx1
+
 # GLOBAL ROUTE
 set route_adjustment 0.25
 

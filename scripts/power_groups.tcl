@@ -106,6 +106,9 @@ proc clock_part {name master_name} {
 
 # UNITS
 proc unit_of {name} {
+    if {[regexp {^spare_\d+_} $name]} {
+        return "spares"
+    }
     if {[regexp {^(u_[a-z]+(_[a-z]+)*?)(\.|_g_|_u_|_\d|$)} $name -> unit]} {
         foreach known {u_west u_merger u_line_store u_sequencer u_engine u_ghash u_packer u_key_unit u_test} {
             if {$unit eq $known || [string match ${known}_* $name] || [string match ${known}.* $name]} {
@@ -142,7 +145,9 @@ foreach cell [get_cells *] {
     set watts [sta::instance_power $cell $scene]
     set logic_w [expr {$logic_w + [lindex $watts 3]}]
     set vt [expr {[string match *_SL $master_name] ? "SLVT" : "LVT"}]
-    if {[dict exists $clock_cell $name]} {
+    if {[regexp {^spare_\d+_} $name]} {
+        set group "spares"
+    } elseif {[dict exists $clock_cell $name]} {
         set group "clock: [clock_part $name $master_name]"
         add level "clock level [dict get $clock_cell $name]" $watts
         add gating [expr {[dict get $clock_gated $name] ? "behind a gate" : "free clock"}] $watts

@@ -1,10 +1,11 @@
 source flow/common.tcl
 
-# The clk tree's leaf buffer with the most loads turned into the smallest buffer: the slew on its net must fail the
-# check. The first leaf by name drove two registers in r24, which a BUFx2 still drives within the limit.
+# The clk tree's leaf buffer with the most loads turned into the kit's hold delay cell: the slew on its net must fail
+# the check. The first leaf by name drove two registers in r24, which a BUFx2 still drives within the limit, and in r30e
+# a BUFx2 on the leaf with the most loads gave 43.5 ps at FF.
 read_db $::env(LAYOUT).odb
 set block [ord::get_db_block]
-set weak_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set weak_buffer [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set chosen ""
 set most 0
 foreach inst [$block getInsts] {

@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/ide_bridge.v"
-def = "build/finish/ide_bridge.def"
-gds = "build/finish/ide_bridge.gds"
-
 # Bumps on a 50 um lattice centred on the die, at x = 15.02, 65.02, 115.02, 165.02 and 215.02 um
 # and y = 32.51 and 82.51 um. VDD and VSS alternate along both axes, with VDD at the south-west bump. Each bump
 # feeds the M9 straps of its own rail under its 16 um pad.
