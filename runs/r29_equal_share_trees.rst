@@ -160,3 +160,13 @@ total                                       1,260   746     1,028   870
 
 The west inputs' cells (352 to 434 in every tree) are set by the west registers' clock arrival against the mean that the
 port budget counts from, and no tree here moved them by more than 80.
+
+Variants kept
+-------------
+
+Each trial ran on an uncommitted change of the tree scripts, so its figures cannot be rebuilt from the flow as
+committed. The changes of the trials quoted in the README that were still at hand are kept beside this record as
+patches against commit 5a83f0e (``git apply`` on a checkout of it): ``r29_variants/r29f.patch``, ``r29g.patch``,
+``r29j.patch``, ``r29m.patch`` and ``r29n.patch``. The variants of r29a to r29e and r29h to r29l were not kept, since
+each trial's change was edited into the next one; the figures of r29b, r29c and r29e quoted in the README rest on this
+record and the runs table alone.
