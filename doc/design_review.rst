@@ -97,3 +97,26 @@ CQ-7      The share bound does not hold between two taps.           low      As 
 CQ-8      Centring on the median does not bound the west registers  low      West inputs took 352 to 434 cells in every trial.               r29a to r29n
           against the mean.
 ========= ========================================================= ======== =============================================================== ===================
+
+Spare cells and a metal-only ECO
+--------------------------------
+
+The plan for release 1.5's spare cells and release 1.6's metal-only ECO was read before the first script by a reviewer
+who had the requirements, the whole plan and the released project. The plan was corrected for each finding.
+
+========= ========================================================= ======== =============================================== ===========================================
+Id        Failing case                                              Severity Fix                                             Covered by
+========= ========================================================= ======== =============================================== ===========================================
+EC-1      The ECO's configuration cannot name its own netlist or    high     The bump sources moved to                       ``signoff/ide_bridge_eco.toml`` names the
+          layout: it would include the layout configuration, whose           ``signoff/ide_bridge.bumps.toml`` and the modes patched copy's netlist, the ECO's DEF and
+          files are release 1.5's, and an included file cannot be            and crossings to ``ide_bridge.common.toml``,    GDS and ``build/metal_eco/src/design.json``;
+          overridden, so frozen would compare release 1.5 with               which both configurations include; each names   r30e's ECO run: frozen and equiv on the
+          itself and equivalence of the drop counter would fail.             its own files and design file.                  ECO layout (``runs/r30_spares_and_eco.rst``)
+EC-2      The router moves neighbouring wires and clock trunks      medium   The changed nets are routed with every other    r30e's ECO: 61,012 nets held, their entries
+          whatever their wire type, so a moved trunk could fail the          net held as special wiring in a scratch DEF     byte-identical after the splice; frozen's
+          own clock checks, which read only the base.                        and spliced back; a goal bounds nets_rerouted;  nets_rerouted; own checks on the ECO layout
+                                                                             the own checks run on the ECO's layout too.
+EC-3      A TAP reset after the core's copy loses the copy's drops  medium   ``doc/interface.rst`` states that a TAP reset   the ECO bench's ``drops_clear`` run, its
+          in release 1.6, where release 1.5 returns them at the              between the copy and the DR scan discards the   case ``drops_tap_reset``
+          next read.                                                         copy and, in release 1.6, its drops.
+========= ========================================================= ======== =============================================== ===========================================

@@ -9,7 +9,34 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 .. image:: ../runs/layout.png
 
 The picture is drawn by ``make picture`` from the routed layout of run r28. Figures that depend on the layout are
-collected under `Figures of the current layout`_ and name the run that gave them.
+collected under `Fixes in metal
+--------------
+
+From release 1.5 the layout holds 40 clusters of spare cells on a 20 um grid, listed in ``build/spares/spares.rpt``
+with their points. Each cluster has two inverters, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an AO22, a buffer,
+an HB1 delay cell, a scan flop and a tie-low cell, all LVT, named ``spare_NN_KIND_I``. Every logic input is on the
+cluster's tie net ``spare_NN_low`` and every logic output is open. The flop is in a scan chain, clocked from its
+nearest register leaf, with its data input tied low.
+
+A later fix in metal is made as release 1.6 is:
+
+- The RTL and bench changes are patches in ``eco/``, which ``make eco_sources`` applies to a copy of the released
+  sources. ``make eco_synth`` synthesizes the copy.
+- ``scripts/eco_patch.py`` compares the two synthesized netlists by simulation, finds the registers whose next state
+  changed, and expresses each new next state over the layout's nets as ``S ? A : D``. It maps each onto free spares
+  of the nearest clusters and writes the netlist edits as odb commands. It refuses any change outside that form.
+- ``flow/metal_eco.tcl`` applies the edits to a copy of the finished database. No cell is placed, moved, sized or
+  removed, fillers included.
+- The changed nets are routed alone, with every other net held as special wiring (``scripts/eco_held_def.py`` and
+  ``flow/eco_route.tcl``), and their wiring is spliced into the layout. Spares beside any violation that the router
+  leaves are left out and the patch is mapped again.
+- ``signoff/ide_bridge_eco.toml`` signs the result off against the patched netlist, with a ``[frozen]`` table that
+  keeps the base layers, the clock tree, the ports, pins, pin order and outline.
+
+A cluster can serve four registers at most, and only one of them through a NAND2 and an inverter side by side, since
+two such pairs in one cluster left pins that the router could not reach.
+
+Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
 ----------------
@@ -85,7 +112,7 @@ y \\ x (um) 15.02    65.02    115.02   165.02   215.02
 The M8 and M9 pairs are laid out so that every bump line falls at the centre of a VDD and VSS pair, and 50 um is exactly
 eight mesh pitches. Sign-off feeds each rail only at its own bumps, through the M9 straps of that rail under the bump's
 16 um pad (three straps for each bump). These feed points are listed as the power sources in
-``signoff/ide_bridge.layout.toml``, and the block's IR drop figures rest on them.
+``signoff/ide_bridge.bumps.toml``, and the block's IR drop figures rest on them.
 
 If the chip's lattice falls otherwise, the grid still connects, but the drop figure no longer holds:
 

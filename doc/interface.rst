@@ -87,7 +87,8 @@ Stores and lines
 ~~~~~~~~~~~~~~~~
 
 A store is merged only if its stream is enabled and keyed. A store to any other stream is dropped and counted in the drop
-counter (16 bits, saturating, readable through the TAP), whatever its byte enables. A store with no byte enabled to an enabled
+counter (16 bits, saturating, readable through the TAP, and cleared by each read in release 1.6), whatever its byte
+enables. A store with no byte enabled to an enabled
 and keyed stream is accepted and has no effect.
 
 The bridge holds up to 16 open lines. A store whose stream and line address match an open line writes its enabled bytes into that
@@ -218,6 +219,21 @@ run was stopped by rst_n), one zero bit, then ``fail[11:0]`` in bits 15:4. Resul
 DROPS: selecting the instruction (Update-IR) asks the core for a copy of the drop counter. Capture-DR reads ``count[15:0]`` in bits
 15:0 and a valid bit in bit 16, which is set once the copy has arrived. Wait at least 8 ``jtag_tck`` cycles after Update-IR
 (Update-IR to Capture-DR), counted from the rise of rst_n if the core is in reset at Update-IR.
+
+The drop counter differs between the two releases of the layout:
+
+=========== =============================================================================================================
+Release     Drop counter after the core takes its copy
+=========== =============================================================================================================
+1.5         keeps counting, so each read returns every drop since the last core reset
+1.6         clears in the cycle in which the copy loads, so each read returns the drops since the previous copy
+=========== =============================================================================================================
+
+In release 1.6 a drop in the cycle in which the copy loads is not in the copy and is the first drop of the new count, so
+no drop is lost or counted twice. A counter saturated at 0xFFFF is copied as 0xFFFF and counts again from 0 (or 1, with a
+drop in that cycle). Saturation, the core reset and the TAP side are the same in both releases. A TAP reset
+(``jtag_trst_n``) after the core has taken its copy and before the DR scan discards the copy, and in release 1.6 its drops
+with it: the next read returns only the drops since that copy.
 
 Scan
 ----

@@ -82,35 +82,39 @@ netlist_files = printf '%s\n' $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL
 # $(1) layout stem, $(2) report, $(3) script, $(4) log; a script that needs a corner reads CORNER from the caller.
 check_layout = LAYOUT=$(1) REPORT=$(2) $(call layout,$(3),$(4))
 
+# The checks read the finished layout, or another one named by CHECK_LAYOUT, with their reports in CHECKS.
+CHECK_LAYOUT ?= $(BUILD)/finish/$(TOP)
+CHECKS ?= $(BUILD)/checks
+
 checks: check_slvt check_clock_tree check_scan_shift check_reset_state
 
 .PHONY: check_slvt check_clock_tree check_scan_shift check_reset_state
-check_slvt: $(BUILD)/finish/$(TOP).odb
-	scripts/cell_counts --settings flow/settings.tcl --def $(BUILD)/finish/$(TOP).def
+check_slvt: $(CHECK_LAYOUT).odb
+	scripts/cell_counts --settings flow/settings.tcl --def $(CHECK_LAYOUT).def
 
-check_clock_tree: $(BUILD)/finish/$(TOP).odb
-	mkdir -p $(BUILD)/checks
+check_clock_tree: $(CHECK_LAYOUT).odb
+	mkdir -p $(CHECKS)
 	status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
-		run=$(BUILD)/checks/clock_tree_$${corner}_$$mode; \
-		(CORNER=$$corner MODE=$$mode $(call check_layout,$(BUILD)/finish/$(TOP),$$run.rpt,scripts/clock_tree.tcl,$$run.log)) \
+		run=$(CHECKS)/clock_tree_$${corner}_$$mode; \
+		(CORNER=$$corner MODE=$$mode $(call check_layout,$(CHECK_LAYOUT),$$run.rpt,scripts/clock_tree.tcl,$$run.log)) \
 			|| status=1; \
 		grep '^clock_tree:' $$run.log; \
 		grep -q "^clock_tree: PASS at $$corner in $$mode" $$run.log || status=1; \
 	done; done; exit $$status
 
-$(BUILD)/checks/chains.txt: $(BUILD)/finish/$(TOP).odb scripts/scan_chains.tcl
+$(CHECKS)/chains.txt: $(CHECK_LAYOUT).odb scripts/scan_chains.tcl
 	mkdir -p $(@D)
-	$(call check_layout,$(BUILD)/finish/$(TOP),$@,scripts/scan_chains.tcl,$(BUILD)/checks/scan_chains.log)
-	grep 'scan flops on' $(BUILD)/checks/scan_chains.log
+	$(call check_layout,$(CHECK_LAYOUT),$@,scripts/scan_chains.tcl,$(CHECKS)/scan_chains.log)
+	grep 'scan flops on' $(CHECKS)/scan_chains.log
 
-check_scan_shift: $(BUILD)/checks/chains.txt $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
-	$(call netlist_files,$(BUILD)/checks/scan_shift.f,$(BUILD)/finish/$(TOP).v,tb/scan_shift_tb.sv)
-	$(call simulate,$(BUILD)/checks/scan_shift.f,scan_shift_tb,+chains=$(BUILD)/checks/chains.txt,\
-		$(BUILD)/checks/scan_shift.log)
+check_scan_shift: $(CHECKS)/chains.txt $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
+	$(call netlist_files,$(CHECKS)/scan_shift.f,$(CHECK_LAYOUT).v,tb/scan_shift_tb.sv)
+	$(call simulate,$(CHECKS)/scan_shift.f,scan_shift_tb,+chains=$(CHECKS)/chains.txt,$(CHECKS)/scan_shift.log)
 
-check_reset_state: $(BUILD)/finish/$(TOP).odb $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
-	$(call netlist_files,$(BUILD)/checks/reset_state.f,$(BUILD)/finish/$(TOP).v,tb/reset_state_tb.sv)
-	$(call simulate,$(BUILD)/checks/reset_state.f,reset_state_tb,,$(BUILD)/checks/reset_state.log)
+check_reset_state: $(CHECK_LAYOUT).odb $(BUILD)/checks/cells_L.v $(BUILD)/checks/cells_SL.v
+	mkdir -p $(CHECKS)
+	$(call netlist_files,$(CHECKS)/reset_state.f,$(CHECK_LAYOUT).v,tb/reset_state_tb.sv)
+	$(call simulate,$(CHECKS)/reset_state.f,reset_state_tb,,$(CHECKS)/reset_state.log)
 
 # HOLD CELLS BY END
 .PHONY: hold_ends
