@@ -216,7 +216,7 @@ OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse hold_ends ch
 signoff: route views metal_eco
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k metal_eco_refuse checks CHECK_LAYOUT=$(METAL_ECO)/finish/$(TOP) CHECKS=$(METAL_ECO)/checks || status=1; \
+	$(MAKE) -k metal_eco_refuse eco_picture checks CHECK_LAYOUT=$(METAL_ECO)/finish/$(TOP) CHECKS=$(METAL_ECO)/checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff_full || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(METAL_ECO)/signoff_full || status=1; \
 	exit $$status

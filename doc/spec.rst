@@ -272,6 +272,27 @@ release 1.6 was designed.
 The cell ceiling and the held outline leave room for the spares: the 560 cells are 1% of the placed cells, and the core
 stays 2.16 um inside the same die.
 
+Metal-only ECO
+--------------
+
+Release 1.6 changes the drop counter in metal on release 1.5's finished layout. In the RTL (``eco/rtl.patch``) the test
+unit sends ``drops_taken``, the cycle in which ``drops_copy`` loads, to the merger, and the counter takes
+``{15'd0, drop}`` in that cycle. Synthesis of the patched copy changes the next state of the 16 counter registers and
+nothing else.
+
+- The new next state of each counter bit is ``S ? A : D``, with ``S`` the layout's net that equals ``drops_taken``,
+  ``D`` the net on the register's D pin, ``A = 0`` for bits 1 to 15 and ``A = drop & !core_rst`` for bit 0. The
+  layout has no single net for bit 0's value, so one spare AND2 makes it from two nets that do exist.
+- Bits 1 to 15 take ``D & !S`` from an AND2, an AO22 with B1 and B2 left tied low, a NAND2 and an inverter, or a NAND2
+  and a NOR2 with both inputs joined; bit 0 takes an AO22. Each bit takes the nearest cluster with free cells, four
+  bits a cluster at most and one NAND2 and inverter pair, because a second pair beside the first left pins that the
+  router could not reach.
+- Only the changed nets are routed, with every other net held as special wiring, so no neighbour and no trunk wire
+  moves. Spares beside a violation that the router leaves are left out, and the patch is mapped again, for up to
+  three rounds.
+- The counter's D paths had 161 to 206 ps of setup slack at SS before the change, which leaves room for one gate and
+  up to 50 um of wire each way. Hold on the new paths is over 50 ps, so no delay spare is needed.
+
 Power grid
 ----------
 
@@ -310,6 +331,6 @@ Test
   whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
 - The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. In release 1.5 the
   counter holds every drop since the core reset. In release 1.6 it clears in the cycle in which the core takes its copy for
-  the TAP, and a drop in that cycle is the first of the new count (see the metal-only ECO below). MBIST runs a March C-
+  the TAP, and a drop in that cycle is the first of the new count (see Metal-only ECO). MBIST runs a March C-
   test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.
 - SLVT is at most 25% of instances, LVT is unrestricted.

@@ -106,3 +106,13 @@ metal_eco_refuse: $(METAL_ECO)/finish/$(TOP).odb tests/cases/eco_net_unrouted.se
 		$(METAL_ECO)/patch/changed_nets.txt $(METAL_ECO)/refuse/spliced.def > $(METAL_ECO)/refuse/splice.log 2>&1; then \
 		echo "eco_held_def spliced an unrouted net"; exit 1; fi
 	grep 'eco_u_merger_drop_count_0_next is not routed' $(METAL_ECO)/refuse/splice.log
+
+# PICTURE
+# The changed nets with the spares that the ECO took, and the free spares round them.
+.PHONY: eco_picture
+$(METAL_ECO)/finish/eco.png: $(METAL_ECO)/finish/$(TOP).odb flow/eco_image.tcl flow/common.tcl flow/settings.tcl
+	rm -f $@
+	$(call picture,flow/eco_image.tcl,$(METAL_ECO)/eco_image.log)
+	test -s $@ || { tail -5 $(METAL_ECO)/eco_image.log; echo "$@ was not drawn"; exit 1; }
+
+eco_picture: $(METAL_ECO)/finish/eco.png
