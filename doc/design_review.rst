@@ -116,7 +116,7 @@ EC-2      The router moves neighbouring wires and clock trunks      medium   The
           whatever their wire type, so a moved trunk could fail the          net held as special wiring in a scratch DEF     byte-identical after the splice; frozen's
           own clock checks, which read only the base.                        and spliced back; a goal bounds nets_rerouted;  nets_rerouted; own checks on the ECO layout
                                                                              the own checks run on the ECO's layout too.
-EC-3      A TAP reset after the core's copy loses the copy's drops  medium   ``doc/interface.rst`` states that a TAP reset   the ECO bench's ``drops_clear`` run, its
-          in release 1.6, where release 1.5 returns them at the              between the copy and the DR scan discards the   case ``drops_tap_reset``
+EC-3      A TAP reset after the core's copy loses the copy's drops  medium   ``doc/interface.rst`` states that a TAP reset   the ECO bench's reset run with
+          in release 1.6, where release 1.5 returns them at the              between the copy and the DR scan discards the   ``+drops_clear``, case ``drops_tap_reset``
           next read.                                                         copy and, in release 1.6, its drops.
 ========= ========================================================= ======== =============================================== ===========================================

@@ -1,12 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
+@@ -71,7 +71,7 @@
+       "+test=fence",
+       "+test=config",
+       "+test=backpressure",
+-      "+test=reset",
++      "+test=reset +drops_clear",
        "+test=mbist",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=random +seed=3"
-+      "+test=random +seed=3",
-+      "+test=drops_clear"
-     ]
-   },
-   "spec": "doc/spec.rst",

@@ -217,7 +217,7 @@ diff -ru a/tb/ide_bridge_tb.sv b/tb/ide_bridge_tb.sv
        for (int i = 0; i < 3; i++)
          void'(send_store(3'(below(8)), 46'(random64()), 0, random256(), 32'hffff_ffff));
        west_drain();
-@@ -2133,6 +2159,236 @@
+@@ -2133,6 +2159,252 @@
      east_mode = 0;
    endtask
  
@@ -429,13 +429,28 @@ diff -ru a/tb/ide_bridge_tb.sv b/tb/ide_bridge_tb.sv
 +    end
 +  endtask
 +
-+  // drops_clear runs every case, and each case also runs alone under its own name
++  // +drops_clear runs every case after the run's own test, and +drops_clear=NAME runs only the case of that name
++  string drops_only = "";
++
 +  function automatic bit drops_case(string name);
-+    return test_name == "drops_clear" || test_name == name;
++    return drops_only == "" || drops_only == name;
 +  endfunction
 +
++  // The run's own test leaves any streams keyed and any drops counted. Stream 7 is disabled and a read takes the drops
++  // left, so every case starts from an empty count.
 +  task automatic test_drops();
++    longint first_cycle;
++    void'($value$plusargs("drops_clear=%s", drops_only));
++    if (!(drops_only inside {"", "drops_twice", "drops_none", "drops_copy_cycle", "drops_saturated", "drops_core_reset",
++                             "drops_tap_reset"}))
++      fail($sformatf("unknown drops case %s", drops_only));
++    flush();
++    first_cycle = cycle;
++    void'(send_config(OP_TIMEOUT, 0, 0));
 +    setup_streams(8'h7f);
++    drop_stream_off();
++    wait_quiet(60);
++    exact_drops("drops left by the run", drop_model.count());
 +    if (drops_case("drops_twice"))
 +      drops_twice_case();
 +    if (drops_case("drops_none"))
@@ -449,19 +464,18 @@ diff -ru a/tb/ide_bridge_tb.sv b/tb/ide_bridge_tb.sv
 +    if (drops_case("drops_tap_reset"))
 +      drops_tap_reset_case();
 +    flush();
++    $display("drops_clear: %0d cycles after the run's own test", cycle - first_cycle);
 +  endtask
 +
    // MAIN
    initial begin
      bit [16:0] value;
-@@ -2166,16 +2422,18 @@
-       "mbist": test_mbist();
-       "mbist_fault": test_mbist_fault();
+@@ -2168,14 +2440,16 @@
        "random": test_random();
-+      "drops_clear", "drops_twice", "drops_none", "drops_copy_cycle", "drops_saturated", "drops_core_reset", "drops_tap_reset":
-+        test_drops();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++    if ($test$plusargs("drops_clear"))
++      test_drops();
  
      // Closing checks: nothing left behind, and the drop counter agrees
      flush();

@@ -16,7 +16,9 @@ static drop maps of each rail at 1.25 times the workload power, drawn by `make i
 
 ## Targets and results
 
-Figures come from run r28, a clean-checkout `make signoff` of commit 72829e6 (release 1.3), unless the row names another run;
+The signed-off release is 1.3. Figures come from run r28, a clean-checkout `make signoff` of commit 72829e6 (release
+1.3), unless the row names another run. The flow at HEAD adds spare cells and a metal-only ECO, which are not closed
+(r30e, next section);
 each run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in [runs/README.rst](runs/README.rst)), and r28's
 sign-off figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by
 10%) and SRAM power on the specification's figures, so those figures are estimates.
@@ -45,13 +47,58 @@ sign-off figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests 
 | Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 98.4%, branches 98.1% by the bench (99.1%, 98.6% with the MBIST fault run); mutants 28 of 30 and 19 of 20 (18 of 20 by the bench alone); gate-level runs pass | r28, 72829e6 |
 | Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`), final netlist by sign-off | r28, 72829e6 |
 
+## Releases 1.5 and 1.6: spare cells and a metal-only ECO, not closed
+
+Release 1.5 was to add spare cells to the base and close it with every target held, and release 1.6 to make the drop
+counter clear at each read as a metal-only ECO on release 1.5's routed database, each signed off in its own
+configuration. Both are built by the flow at HEAD, which `make signoff` runs end to end. The base with spares misses the
+own skew check at SS in all three attempts at its tree (r30a to r30d), so **release 1.3 stays the signed-off release**
+and neither 1.5 nor 1.6 has been released; no `signoff run --release` was made for either. The record is
+[runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst). Figures of r30e are from the layout built by the flow of
+commit 99f1b41 (r30c's flow, run again), with the flow's own scripts and `make ir` and `make power_groups`.
+
+- Spares: 40 clusters of 14 LVT cells on a 20 um grid half a pitch off the core centre (2 INVx1, 2 NAND2x1, 2 NOR2x1,
+  AND2x2, OR2x2, XOR2x1, AO22x1, BUFx2, HB1xp67, SDFHx1, TIELOx1), 560 cells and 58.3 um2, inserted after global
+  placement, logic fixed and dont_touch, each cluster tied low by its own tie cell with every output open. The spare
+  flops are in the chains (16 of 1,034 or 1,035 flops) and clocked from their nearest register leaf. The floorplan and
+  scan check counts them by point and kind and fails on a missing cluster or an open input (`make check_spares_refuses`).
+- The ECO: [eco/](eco) holds the RTL, bench and design-file patches. The change maps onto 29 spares of 5 clusters
+  (`scripts/eco_patch.py`), the 49 changed nets are routed with the 61,012 others held as special wiring and spliced
+  back, and no cell is placed, moved, sized or removed. Its configuration is `signoff/ide_bridge_eco.toml`.
+
+| Figure | r28, release 1.3 | r30e, base with spares | r30e, ECO layout |
+|---|---|---|---|
+| Setup at SS, flow | +7.2 ps (sign-off +7.4) | +12.9 ps | +12.9 ps; counter +31.5 ps or more |
+| Hold at FF, flow | +4.2 ps | +4.1 ps | +4.1 ps; counter +54.5 ps or more |
+| Own skew SS / TT / FF (limit 47) | 44.7 / 34.8 / 29.9 ps | **51.5** / 36.8 / 29.5 ps | **51.5** / 36.8 / 29.5 ps |
+| Insertion delay at SS (limit 350) | 330.5 ps | 320.3 ps | 320.3 ps |
+| Worst clock slew SS / TT / FF (limit 50) | 48.6 / 44.4 / 43.4 ps | 48.7 / 40.0 / 38.5 ps | 48.7 / 40.0 / 38.6 ps |
+| Hold cells | 1,260 | 1,211 | 1,211 |
+| Placed cells | 60,288 | 60,186, of which 560 spares | 60,186 |
+| SLVT share | 6.0% | 4.9% | 4.9% |
+| Power outside the macros, `make ir` | 12.66 mW (clock 5.58) | 12.30 mW (clock 5.18); spares 0.054 mW by `make power_groups` | not run |
+| IR drop at 1.25x, `make ir` | VDD 1.06%, VSS 1.25% | VDD 1.09%, VSS 1.25% | not run |
+| Scan shift, reset state | pass | pass | pass |
+
+Pictures of r30e: [the layout](runs/r30e_layout.png), [the clk tree by tap](runs/r30e_clock_tree.png), and
+[the ECO's changed nets](runs/r30e_eco.png) in green with the spares that it took in yellow and the free spares in
+cyan.
+
+The skew is lost in one tap's window: the spares change the detailed placement a little, the trunk's k-means, which
+does not settle, then groups the registers otherwise, and in r30e tap 3's window spans 30.9 ps because some of its
+registers sit one buffer level deeper behind a clock gate (r28's widest window was 25.7 ps). The power outside the
+macros fell by 0.36 mW, since the tree has 11 register taps in place of 12, and so rose by less than the spares' own
+0.054 mW.
+
 ## Release 1.3
 
 Release 1.3 is commit 72829e6, built in run r28 from a clean checkout with an empty `build/`: `make signoff` (95 minutes
 at 12 threads), then `signoff run signoff/ide_bridge.toml --release` (59 minutes at 12 threads). The record is
 [runs/r28_release_1_3.rst](runs/r28_release_1_3.rst) for the run and [runs/r25_power_recovery.rst](runs/r25_power_recovery.rst)
-for the power recovery, its trials and the trace of the hold cells. The commits after 72829e6 hold only the run's
-records, pictures and documents.
+for the power recovery, its trials and the trace of the hold cells. The commits after 72829e6 up to 4aff1c0 hold the run's
+records, pictures and documents, the r29 trials' record, and `make hold_ends` (215cd61), a report of the finished
+layout's hold cells that `make signoff` runs with the other own scripts; it changes no layout and was run on r28's
+layout only, outside that make signoff run.
 
 - `signoff run --release`: **SIGNOFF PASS**, 29 checks passed (record included); frozen, antenna, rebuilt, levels and
   faults have nothing to judge.
@@ -94,9 +141,11 @@ Release 1.2 was commit 66bf0a9 with run r24 ([runs/r24_release_1_2.rst](runs/r24
 
 A release 1.4 was to replace release 1.3's clk tree with taps that serve equal shares of the registers by
 construction, for 40 ps of skew at SS (no worse than 34.8 and 29.9 ps at TT and FF), 300 ps of insertion delay, 800
-hold cells and no more clock power, with every other target held. Thirteen trials of three kinds of trunk (a star of
+hold cells and no more clock power, with every other target held. Twelve trials of three kinds of trunk (a star of
 arms, a quadrant trunk, and arm cells for groups of taps) were built from r28's placement
-([runs/r29_equal_share_trees.rst](runs/r29_equal_share_trees.rst), rows r29a to r29l of the runs table). The plan was
+([runs/r29_equal_share_trees.rst](runs/r29_equal_share_trees.rst), rows r29a to r29l of the runs table), and two more
+(r29m, r29n) tried r24's hold fixes on release 1.3's tree. The variants of r29f, r29g, r29j, r29m and r29n are kept
+as patches in [runs/r29_variants](runs/r29_variants); the others were not kept. The plan was
 read for faults before the first trial (CR-1 to CR-9 and CQ-1 to CQ-8 in the design review). No trial met the goals,
 none passed the own clock-tree check, and release 1.3's tree stays in the flow, unchanged.
 
@@ -119,9 +168,23 @@ trials, which therefore have no power figure.
 
 Sign-off's whole run of the clean checkout r28 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record have nothing to judge), its release run gives **SIGNOFF PASS** (29 checks, record included),
-and every own check of its layout passes. The pending list `signoff/pending` is empty.
+and every own check of its layout passes. The pending list `signoff/pending` is empty. Release 1.3 stays the
+signed-off release. The flow at HEAD builds the base with spares and the ECO on it, which miss the own skew check at SS
+(r30e, above).
 
 Closed:
+
+- Spare cells in the base, inserted, fixed, tied and counted by the floorplan and scan check, which fails on a missing
+  cluster and an open input (r30e).
+- The metal-only ECO of the drop counter, made on spares alone: 29 spares, 49 changed nets routed with every other net
+  held, no cell placed, moved, sized or removed; setup and hold met on it in the flow, and the scan shift and reset
+  checks pass on its layout (r30e).
+- The ECO's bench patch: every base run, with the reset run also running the new cases under `+drops_clear` (drops
+  and two reads, a drop in the copy cycle, saturation at 0xFFFF by real drops, a read with no drops, rst_n and
+  jtag_trst_n in the crossing), each against the model, since sign-off allows twelve runs. Each case fails on the
+  unpatched RTL in the simulator.
+- Loose ends of 4aff1c0: the trial count of release 1.4, the commits after 72829e6, and the r29 variants kept as
+  patches.
 
 - Power outside the macros at 12.66 mW against the goal of 13.0 mW, with every target held.
 - The clock-slew refusal case, and the whole `make signoff` target ending without error: every refusal case fails its check as it should (r28).
@@ -130,6 +193,14 @@ Closed:
   table, and the taps' shares written as they are.
 
 Open:
+
+- Release 1.5: the base with spares misses the own skew check at SS, 51.5 ps against 47 in r30e (and 52.1, 50.1, 51.4 ps
+  in r30a, r30b and r30d, with 57.7 and 60.6 ps of clock slew in r30b and r30d). What limits it: the trunk's k-means
+  regroups the registers when the placement moves a little, and a tap's window widens to 31 ps where some registers sit
+  a buffer level deeper behind a clock gate. Three attempts were made, so release 1.3 stays. No sign-off release run,
+  `make ir` or `make power_groups` of a release 1.5 was possible.
+- Release 1.6: built and checked on r30e's layout, but not released, since its base is not closed; the own skew
+  check fails on it as on the base. The clean-checkout `make signoff` of both and the two `--release` runs are not done.
 
 - Hold cells: 1,260, against 952 in r24 and 665 in r21. By `make hold_ends` on r28, 407 pad paths into the line store's
   macros, 432 the west inputs, 167 the scan inputs and 124 other register inputs, against 202, 653 and 95 in r24's
@@ -171,7 +242,7 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan, outline, source-point and scan check, and that check refusing bad inputs |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks, for the base and for the ECO's patched copy; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan, outline, source-point, spare and scan check, and that check refusing bad inputs |
 | `make place` | synthesis and layout through detailed placement |
 | `make route`, `make views`, `make checks` | clock trunk and tree, routing, the ECO stage, fill and GDS; hand-off views; the project's own sign-off scripts |
 | `make picture` | the layout picture and the clk tree by tap, from the routed layout |
@@ -179,6 +250,8 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | `make power_groups` | the workload's power at TT by cell group, clock depth, unit and register clock |
 | `make clock_stages` | the clk tree at every step from its build to the finish: arrivals, level delays, layers, estimate against extraction |
 | `make hold_ends` | the layout's hold cells by the class of end they pad |
-| `make signoff` | everything from a clean checkout to GDS, every own script, and `signoff run signoff/ide_bridge.toml --record` (under two hours) |
+| `make eco_sources`, `make eco_synth`, `make eco_bench` | the patched copy of the RTL, bench and design file; its synthesis; sign-off's bench checks on it |
+| `make metal_eco`, `make metal_eco_refuse`, `make eco_picture` | the metal-only ECO on the finished layout, to its DEF, GDS and parasitics; its scripts refusing bad inputs; the picture of its changed nets and spares |
+| `make signoff` | everything from a clean checkout to GDS, the ECO on it, every own script on both layouts, and `signoff run --record` of `signoff/ide_bridge.toml` and `signoff/ide_bridge_eco.toml` |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make -C tb/unit unit` | unit testbenches of the AES and GHASH datapath |
