@@ -19,8 +19,10 @@ run                   run name
 date                  day of the run
 commit                commit that the run was built from
 lanes                 AES round lanes built (``LANES``)
-stage                 last flow stage reached, or ``signoff`` for ``make
-                      signoff`` and ``release`` for ``signoff run --release``
+stage                 last flow stage reached, ``metal_eco`` for the metal-only
+                      ECO's finish (its run named ``-eco`` after the base's), or
+                      ``signoff`` for ``make signoff`` and ``release`` for
+                      ``signoff run --release``
 setup_wns_ps          worst setup slack at SS where it is negative, else 0         ps     ``build/STAGE/timing.txt`` (key
                                                                                           ``setup_wns_ps``); sign-off's
                                                                                           ``setup_slack_ns``

@@ -93,3 +93,9 @@ r29k,2026-12-27,5a83f0e,1,eco,,,,,,,,,,,"trial on an uncommitted variant: r29j w
 r29l,2026-12-27,5a83f0e,1,cts,,,,,,,,,,,"trial on an uncommitted variant: r29k with the builder's buffers of one load taken out; stopped after the tree stage at a window of 69.6 ps on estimates"
 r29m,2026-12-27,5a83f0e,1,finish,0.0,0.0,35.2,0.0,4.1,,0,870,,,"trial on an uncommitted variant of release 1.3's flow: store tap centred 10 ps ahead of the register taps; own skew 51.2 / 39.2 / 32.8 ps, clock slew 54.8 ps; 110 hold cells into the line store against 407"
 r29n,2026-12-27,5a83f0e,1,finish,0.0,0.0,28.8,0.0,4.1,,0,893,,,"trial on an uncommitted variant of release 1.3's flow: r29m with 14 west port clock gates fed a level higher; own skew 53.1 / 40.5 / 35.0 ps, clock slew 58.4 ps"
+r30a,2026-12-27,4aff1c0,1,finish,0.0,0.0,20.2,0.0,,,0,,,,"trial on an uncommitted variant: 40 spare clusters after global placement, spare flops on clk as builder sinks; a leaf buffer moved onto its own output by the ECO stage's slew mend (a loop); own skew 52.1 ps at SS"
+r30b,2026-12-27,4aff1c0,1,finish,0.0,0.0,18.7,0.0,,,0,,,,"trial on an uncommitted variant: r30a with tree buffers kept under their leaf; own skew 50.1 ps at SS, clock slew 57.7 ps across the line store"
+r30c,2026-12-27,4aff1c0,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"trial on an uncommitted variant: spare flops out of the trunk and builder, on their nearest register leaf after it; a k-means tap without sinks dropped; own skew 51.5 ps at SS, slew 48.7 ps"
+r30d,2026-12-27,4aff1c0,1,finish,0.0,0.0,13.8,0.0,,,0,,,,"trial on an uncommitted variant: r30c with empty k-means centres started again in each round; own skew 51.4 ps at SS, clock slew 60.6 ps at the store tap's leaf"
+r30e,2026-12-27,99f1b41,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"r30c's flow as committed, run again: 560 spares; own skew 51.5 / 36.8 / 29.5 ps fails at SS; make ir 12.30 mW outside the macros, spares 0.054 mW; release 1.5 not closed"
+r30e-eco,2026-12-27,99f1b41,1,metal_eco,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"metal-only ECO on r30e's layout: 29 spares, 49 nets rerouted with the others held, round 2 after the spares by four router violations were left out; counter setup +31.5 ps, hold +54.5 ps; trials e1 to e6 in r30_spares_and_eco.rst"

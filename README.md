@@ -51,11 +51,13 @@ sign-off figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests 
 
 Release 1.5 was to add spare cells to the base and close it with every target held, and release 1.6 to make the drop
 counter clear at each read as a metal-only ECO on release 1.5's routed database, each signed off in its own
-configuration. Both are built by the flow at HEAD, which `make signoff` runs end to end. The base with spares misses the
-own skew check at SS in all three attempts at its tree (r30a to r30d), so **release 1.3 stays the signed-off release**
-and neither 1.5 nor 1.6 has been released; no `signoff run --release` was made for either. The record is
-[runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst). Figures of r30e are from the layout built by the flow of
-commit 99f1b41 (r30c's flow, run again), with the flow's own scripts and `make ir` and `make power_groups`.
+configuration. The flow at HEAD builds both, and `make signoff` runs both configurations on them, but no clean-checkout
+`make signoff` of it has been run. The base with spares misses the own skew check at SS in all three attempts at its
+tree (r30a to r30d), so **release 1.3 stays the signed-off release** and neither 1.5 nor 1.6 has been released; no
+`signoff run --release` was made for either. The record is [runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst).
+Figures of r30e come from the layout that the flow of commit 99f1b41 built stage by stage (r30c's flow, run again),
+with synthesis to global placement taken from r28's build, whose inputs are the same, and from the own scripts,
+`make ir` and `make power_groups` on it.
 
 - Spares: 40 clusters of 14 LVT cells on a 20 um grid half a pitch off the core centre (2 INVx1, 2 NAND2x1, 2 NOR2x1,
   AND2x2, OR2x2, XOR2x1, AO22x1, BUFx2, HB1xp67, SDFHx1, TIELOx1), 560 cells and 58.3 um2, inserted after global
@@ -79,6 +81,12 @@ commit 99f1b41 (r30c's flow, run again), with the flow's own scripts and `make i
 | Power outside the macros, `make ir` | 12.66 mW (clock 5.58) | 12.30 mW (clock 5.18); spares 0.054 mW by `make power_groups` | not run |
 | IR drop at 1.25x, `make ir` | VDD 1.06%, VSS 1.25% | VDD 1.09%, VSS 1.25% | not run |
 | Scan shift, reset state | pass | pass | pass |
+
+Sign-off's whole run of the base with spares (r30e, `signoff run signoff/ide_bridge.toml`, not a release run) gives
+**SIGNOFF PASS**: 29 checks passed, setup +12.9 ps at SS and hold +4.1 ps at FF in every mode, port skew 14.1 ps,
+power 37.3 mW on the workload (37.7 in r28), IR drop VDD 1.13% and VSS 1.25% at 1x, and its figures within 2% of
+r28's in `runs/signoff.csv` (excerpt in [runs/r30e_signoff.txt](runs/r30e_signoff.txt)). Sign-off does not judge
+the own skew budget, which is the only target that r30e misses.
 
 Pictures of r30e: [the layout](runs/r30e_layout.png), [the clk tree by tap](runs/r30e_clock_tree.png), and
 [the ECO's changed nets](runs/r30e_eco.png) in green with the spares that it took in yellow and the free spares in
@@ -182,10 +190,11 @@ Closed:
 - The ECO's bench patch: every base run, with the reset run also running the new cases under `+drops_clear` (drops
   and two reads, a drop in the copy cycle, saturation at 0xFFFF by real drops, a read with no drops, rst_n and
   jtag_trst_n in the crossing), each against the model, since sign-off allows twelve runs. Each case fails on the
-  unpatched RTL in the simulator.
+  unpatched RTL in the simulator. On the patched copy sign-off's design, bench, coverage and mutant checks pass in CI
+  (`make eco_bench` in `.ci/run` on 375ce30): lines 99.1%, branches 98.8%, mutants 28 of 30 and 19 of 20, the same
+  bars as the base, with the same three survivors outside the changed logic.
 - Loose ends of 4aff1c0: the trial count of release 1.4, the commits after 72829e6, and the r29 variants kept as
   patches.
-
 - Power outside the macros at 12.66 mW against the goal of 13.0 mW, with every target held.
 - The clock-slew refusal case, and the whole `make signoff` target ending without error: every refusal case fails its check as it should (r28).
 - Hold at FF at or above the 3 ps repair margin: +4.2 ps in sign-off.
@@ -197,11 +206,17 @@ Open:
 - Release 1.5: the base with spares misses the own skew check at SS, 51.5 ps against 47 in r30e (and 52.1, 50.1, 51.4 ps
   in r30a, r30b and r30d, with 57.7 and 60.6 ps of clock slew in r30b and r30d). What limits it: the trunk's k-means
   regroups the registers when the placement moves a little, and a tap's window widens to 31 ps where some registers sit
-  a buffer level deeper behind a clock gate. Three attempts were made, so release 1.3 stays. No sign-off release run,
-  `make ir` or `make power_groups` of a release 1.5 was possible.
+  a buffer level deeper behind a clock gate. Three attempts were made, so release 1.3 stays.
 - Release 1.6: built and checked on r30e's layout, but not released, since its base is not closed; the own skew
   check fails on it as on the base. The clean-checkout `make signoff` of both and the two `--release` runs are not done.
-
+  The ECO configuration's whole run on r30e used the 13-run bench patch and failed its design check (fixed in 375ce30,
+  whose ECO bench runs in CI); its other results are in the record.
+- The ECO's patch is found by random simulation (4,096 vectors) and rests on sign-off's equivalence check for proof.
+  The mapper expresses only changes of the form S ? A : D over the layout's nets and refuses others. The bound of four
+  registers a cluster with one NAND2 and inverter pair comes from two trials (e1, e5) on one layout.
+- The ECO bench never sees the copy cycle directly: the same-cycle drop is checked by sums over a burst of one drop a
+  cycle, a copy taken while saturated in a burst is only bounded, and the TAP reset case releases jtag_trst_n with TMS
+  low, as the base bench does. The reset run, with the new cases, takes about 10 s of the 40 s budget.
 - Hold cells: 1,260, against 952 in r24 and 665 in r21. By `make hold_ends` on r28, 407 pad paths into the line store's
   macros, 432 the west inputs, 167 the scan inputs and 124 other register inputs, against 202, 653 and 95 in r24's
   trace (runs/r25_power_recovery.rst). The growth after r24 is mostly on the line store's inputs, whose tap has an arm
@@ -225,8 +240,9 @@ Open:
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
-- CI takes 48 minutes (`.ci/run` on a clean clone of 4b8f499 with an empty home, alone on the machine; 47 minutes on
-  72829e6 beside r28's `make signoff`), over the 20-minute aim, mostly in sign-off's bench and mutant steps.
+- CI takes 60 minutes (`.ci/run` on a clean clone of 375ce30 with an empty home, passed, beside two sign-off runs;
+  48 minutes on 4b8f499 alone before the ECO bench joined it), over the 20-minute aim, mostly in sign-off's bench and
+  mutant steps, which now run for the base and for the ECO's patched copy.
 
 RTL freeze: the RTL was frozen at commit e9d02b3 with LANES = 1, which fixed the die at 230.04 x 115.02 um and the core at
 225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed three times, at 17d6066 (macro clock
