@@ -207,18 +207,24 @@ ci: bench eco_bench bench_four_state bench_four_state_refuse place equivalence e
 	check_floorplan_refuses check_spares_refuses check_outline_refuses check_sources_refuses
 
 # SIGN-OFF
-# The whole run from the routed layout, with the project's own scripts, for the base and for the metal-only ECO on it;
-# about two hours, outside CI. Every script runs even when an earlier one fails, and the target fails if any of them or
-# either sign-off run does. The runs' figures go to runs/signoff.csv.
+# The whole run from the routed layout, with the project's own scripts, for the base and then for the metal-only ECO on
+# it; about two hours, outside CI. Every script runs even when an earlier one fails, the ECO's checks run only if its
+# layout is built, and the target fails if any of them or either sign-off run does. The runs' figures go to
+# runs/signoff.csv.
 OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse hold_ends check_views check_views_refuse ir ir_refuse \
 	power_groups power_groups_refuse picture
 
-signoff: route views metal_eco
+signoff: route views
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k metal_eco_refuse eco_picture checks CHECK_LAYOUT=$(METAL_ECO)/finish/$(TOP) CHECKS=$(METAL_ECO)/checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff_full || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(METAL_ECO)/signoff_full || status=1; \
+	if $(MAKE) metal_eco; then \
+		$(MAKE) -k metal_eco_refuse eco_picture checks CHECK_LAYOUT=$(METAL_ECO)/finish/$(TOP) CHECKS=$(METAL_ECO)/checks \
+			|| status=1; \
+		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(METAL_ECO)/signoff_full || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 # PROTOCOL MODELS

@@ -616,16 +616,14 @@ def bus_key(instance, pin, bits, offset, model):
 
 # STIMULUS
 class Stimulus:
-    # Half the vectors are uniform, a quarter have each source low with probability 7/8 and a quarter high with 7/8,
-    # so that wide conditions such as a saturated counter occur.
+    # Half the vectors are uniform, a quarter hold a bus near all low and a quarter near all high, drawn for each bus (a
+    # register or port name without its bit index) on its own, so that a saturated counter meets every state of the rest.
+    # With one draw shared by every source, a saturated drop counter never met a drop under the copy's load, and a patch
+    # of bit 0 that ignored saturation passed simulation and failed equivalence (r30e).
     def __init__(self, seed, width, held):
         self.seed = seed
         self.width = width
         self.mask = (1 << width) - 1
-        quarter = width // 4
-        self.uniform = (1 << (2 * quarter)) - 1
-        self.low = ((1 << quarter) - 1) << (2 * quarter)
-        self.high = self.mask & ~(self.uniform | self.low)
         self.held = held
         self.cache = {}
 
@@ -633,11 +631,18 @@ class Stimulus:
         if name in self.held:
             return self.mask if self.held[name] else 0
         if name not in self.cache:
+            bus = re.sub(r"\[\d+\]", "[]", name)
+            modes = random.Random(f"{self.seed}:bus:{bus}")
+            first = modes.getrandbits(self.width)
+            second = modes.getrandbits(self.width)
+            low = first & ~second & self.mask
+            high = first & second
+            uniform = ~first & self.mask
             generator = random.Random(f"{self.seed}:{name}")
-            words = [generator.getrandbits(self.width) for _ in range(4)]
-            rare = words[1] & words[2] & words[3]
-            common = words[1] | words[2] | words[3]
-            self.cache[name] = (words[0] & self.uniform) | (rare & self.low) | (common & self.high)
+            words = [generator.getrandbits(self.width) for _ in range(6)]
+            rare = words[1] & words[2] & words[3] & words[4] & words[5]
+            common = words[1] | words[2] | words[3] | words[4] | words[5]
+            self.cache[name] = (words[0] & uniform) | (rare & low) | (common & high)
         return self.cache[name]
 
 
