@@ -110,8 +110,9 @@ Id        Failing case                                              Severity Fix
 EC-1      The ECO's configuration cannot name its own netlist or    high     The bump sources moved to                       ``signoff/ide_bridge_eco.toml`` names the
           layout: it would include the layout configuration, whose           ``signoff/ide_bridge.bumps.toml`` and the modes patched copy's netlist, the ECO's DEF and
           files are release 1.5's, and an included file cannot be            and crossings to ``ide_bridge.common.toml``,    GDS and ``build/metal_eco/src/design.json``;
-          overridden, so frozen would compare release 1.5 with               which both configurations include; each names   r30e's ECO run: frozen and equiv on the
-          itself and equivalence of the drop counter would fail.             its own files and design file.                  ECO layout (``runs/r30_spares_and_eco.rst``)
+          overridden, so frozen would compare release 1.5 with               which both configurations include; each names   r30e's ECO run: frozen passed; equiv ran
+          itself and equivalence of the drop counter would fail.             its own files and design file.                  against the patched netlist and failed on
+                                                                                                                             bit 0, the patch's fault (r30 record)
 EC-2      The router moves neighbouring wires and clock trunks      medium   The changed nets are routed with every other    r30e's ECO: 61,012 nets held, their entries
           whatever their wire type, so a moved trunk could fail the          net held as special wiring in a scratch DEF     byte-identical after the splice; frozen's
           own clock checks, which read only the base.                        and spliced back; a goal bounds nets_rerouted;  nets_rerouted; own checks on the ECO layout

@@ -281,8 +281,10 @@ unit sends ``drops_taken``, the cycle in which ``drops_copy`` loads, to the merg
 nothing else.
 
 - The new next state of each counter bit is ``S ? A : D``, with ``S`` the layout's net that equals ``drops_taken``,
-  ``D`` the net on the register's D pin, ``A = 0`` for bits 1 to 15 and ``A = drop & !core_rst`` for bit 0. The
-  layout has no single net for bit 0's value, so one spare AND2 makes it from two nets that do exist.
+  ``D`` the net on the register's D pin, ``A = 0`` for bits 1 to 15 and ``A = drop & !core_rst`` for bit 0. Release
+  1.5's layout has no net for bit 0's value and no AND of two nets that gives it, since ``drop`` itself is merged into
+  the counter's increment logic. Bit 0 therefore needs three literals (``stage_store``, ``stream_ready`` and
+  ``core_rst``) from spares, which the mapper does not yet build, and the ECO stops there.
 - Bits 1 to 15 take ``D & !S`` from an AND2, an AO22 with B1 and B2 left tied low, a NAND2 and an inverter, or a NAND2
   and a NOR2 with both inputs joined; bit 0 takes an AO22. Each bit takes the nearest cluster with free cells, four
   bits a cluster at most and one NAND2 and inverter pair, because a second pair beside the first left pins that the

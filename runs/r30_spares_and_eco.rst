@@ -2,10 +2,10 @@ Spare cells and a metal-only ECO (r30 trials)
 =============================================
 
 Release 1.5 was to add spare cells to release 1.3's layout and close it with every target held, and release 1.6 to
-make the drop counter clear at each read as a metal-only ECO on release 1.5's routed database. The spares went in and
-the ECO was made in metal on them, but the base with spares misses the own skew check at SS in each of three
-attempts at its clock tree, so release 1.3 (r28, 72829e6) stays the signed-off release and neither 1.5 nor 1.6 was
-released. Every run here was built from r28's global placement (the same netlist and floorplan) through the spares,
+make the drop counter clear at each read as a metal-only ECO on release 1.5's routed database. The spares went in,
+but the base with spares misses the own skew check at SS in each of three attempts at its clock tree, and the ECO's
+layout steps worked on them while its patch of bit 0 failed equivalence. Release 1.3 (r28, 72829e6) stays the
+signed-off release, and neither 1.5 nor 1.6 was released. Every run here was built from r28's global placement (the same netlist and floorplan) through the spares,
 scan stitch, placement, tree, route, ECO and finish stages at 8 threads, in the working copy of the commit named.
 
 Spares
@@ -13,7 +13,8 @@ Spares
 
 ``flow/spares.tcl`` puts 40 clusters of 14 cells on the grid of ``doc/spec.rst`` (560 cells, 58.3 um2), after global
 placement and before the chains are stitched. The logic spares are fixed and dont_touch, and the tie nets dont_touch.
-Detailed placement moved the other cells round them with 0.3 um of mean displacement. The floorplan and scan check
+Detailed placement legalized the other cells round them (0.3 um of mean and 22.8 um of largest displacement from
+global placement, which counts all of legalization, not the spares' share alone). The floorplan and scan check
 finds all 40 clusters on their points with every input tied and every output open, and fails on a cluster taken out
 and on an input taken off its tie net (``make check_spares_refuses``). The chains hold 1,034 or 1,035 flops.
 
@@ -89,8 +90,10 @@ The ECO ran on r30c's finished layout (the same as r30e's) in trials e1 to e6, a
 ``scripts/eco_patch.py`` found exactly the 16 ``u_merger.drop_count`` registers changed between the two synthesized
 netlists (16,628 registers compared on 4,096 random vectors). The new next state is ``u_test._264_ ? A : D`` with
 ``u_test._264_`` the copy's load (drops_taken), its complement ``u_test._263_`` already in the layout, A = 0 for bits
-1 to 15, and A = ``u_merger._06591_ & u_merger._05477_`` for bit 0 (the drop, held off by the core reset, for which
-no single net exists, so one spare AND2 makes it).
+1 to 15, and A = ``u_merger._06591_ & u_merger._05477_`` for bit 0. That value of bit 0 is wrong: ``_05477_`` also
+holds the counter's saturation, so with the counter at 0xFFFF and a drop in the copy cycle it gives 0 where the RTL
+gives 1. The random vectors drew every source's bias from one shared draw, so a saturated counter never met a drop
+under the load, and the error showed only in sign-off's equivalence check (below).
 
 ===== ========================================================= ========== ============ ===========================
 Trial Mapping                                                   nets       router       worst setup on the counter
@@ -128,3 +131,18 @@ cases after the reset run's own test under ``+drops_clear``, and the design chec
 ECO's bench, coverage and mutant checks on that patch passed in CI on 375ce30 (lines 99.1%, branches 98.8%, mutants
 28 of 30 and 19 of 20, with the base's three survivors, none in the changed logic). Of the ECO run on r30e, frozen
 passed (6 of 6 items).
+
+The ECO run ended in SIGNOFF FAIL, 26 checks passed and four failed (``r30e_eco_signoff.txt``): design (the 13th
+run), equiv and rtl (bit 0, below), and record (``runs/signoff.csv`` has no row for the ECO configuration, which only a
+run with ``--record`` writes). Frozen gave 0 cells added, removed, resized or moved, 49 nets rerouted against the goal
+of 49, and no change to the base layers, the clock tree, the ports, pins, pin order or outline. Timing, clocks,
+electrical, power, IR drop, DRC, LVS and the ECO's bench, coverage and mutants passed on it. The equivalence check
+failed on one register: ``fail registers: 1 of 16681 registers' next states differ
+from the synthesised netlist: u_merger.drop_count[0]``, which is the wrong value of bit 0 above. The mapper's
+vectors now draw the bias for each bus on its own (``scripts/eco_patch.py``, ``Stimulus``), and with them it finds
+that no net and no AND of two nets of the layout gives bit 0's value, and refuses the patch
+(``no shared select S and values A express the change over the layout's nets``). Bit 0 needs
+``stage_store & !stream_ready & !core_rst``, three literals, since ``drop`` is merged into the counter's logic, and
+the mapper builds at most two. So ``make metal_eco`` stops at the patch step at HEAD, and the metal-only ECO is open.
+The r30e ECO layout stands as a trial of the flow's steps (routing with every other net held, the frozen check),
+not as release 1.6.

@@ -64,9 +64,16 @@ with synthesis to global placement taken from r28's build, whose inputs are the 
   placement, logic fixed and dont_touch, each cluster tied low by its own tie cell with every output open. The spare
   flops are in the chains (16 of 1,034 or 1,035 flops) and clocked from their nearest register leaf. The floorplan and
   scan check counts them by point and kind and fails on a missing cluster or an open input (`make check_spares_refuses`).
-- The ECO: [eco/](eco) holds the RTL, bench and design-file patches. The change maps onto 29 spares of 5 clusters
-  (`scripts/eco_patch.py`), the 49 changed nets are routed with the 61,012 others held as special wiring and spliced
-  back, and no cell is placed, moved, sized or removed. Its configuration is `signoff/ide_bridge_eco.toml`.
+- The ECO: [eco/](eco) holds the RTL, bench and design-file patches, and its configuration is
+  `signoff/ide_bridge_eco.toml`. On r30e the change was mapped onto 29 spares of 5 clusters (`scripts/eco_patch.py`),
+  the 49 changed nets were routed with the 61,012 others held as special wiring and spliced back, no cell was placed,
+  moved, sized or removed, and sign-off's frozen check passed (0 cells added, removed, resized or moved, 49 nets
+  rerouted; excerpt in [runs/r30e_eco_signoff.txt](runs/r30e_eco_signoff.txt)). But sign-off's equivalence check failed on
+  `u_merger.drop_count[0]`: the mapper's random vectors never met a saturated counter with a drop in the copy cycle,
+  and the value it chose for bit 0 ignores saturation. With vectors biased bus by bus, the mapper now finds no net or
+  AND of two nets for bit 0 and refuses the patch, so **the metal-only ECO is open**: bit 0 needs three literals
+  (`stage_store`, `stream_ready`, `core_rst`) from spares, which the mapper does not build yet, and `make metal_eco`
+  stops at the patch step.
 
 | Figure | r28, release 1.3 | r30e, base with spares | r30e, ECO layout |
 |---|---|---|---|
@@ -184,9 +191,9 @@ Closed:
 
 - Spare cells in the base, inserted, fixed, tied and counted by the floorplan and scan check, which fails on a missing
   cluster and an open input (r30e).
-- The metal-only ECO of the drop counter, made on spares alone: 29 spares, 49 changed nets routed with every other net
-  held, no cell placed, moved, sized or removed; setup and hold met on it in the flow, and the scan shift and reset
-  checks pass on its layout (r30e).
+- The ECO's layout steps on r30e: 29 spares connected, 49 changed nets routed with every other net held and spliced
+  back, no cell placed, moved, sized or removed, sign-off's frozen check passing, setup and hold met in the flow, and
+  the scan shift and reset checks passing on that layout (its bit 0 is wrong, see Open).
 - The ECO's bench patch: every base run, with the reset run also running the new cases under `+drops_clear` (drops
   and two reads, a drop in the copy cycle, saturation at 0xFFFF by real drops, a read with no drops, rst_n and
   jtag_trst_n in the crossing), each against the model, since sign-off allows twelve runs. Each case fails on the
@@ -207,10 +214,13 @@ Open:
   in r30a, r30b and r30d, with 57.7 and 60.6 ps of clock slew in r30b and r30d). What limits it: the trunk's k-means
   regroups the registers when the placement moves a little, and a tap's window widens to 31 ps where some registers sit
   a buffer level deeper behind a clock gate. Three attempts were made, so release 1.3 stays.
-- Release 1.6: built and checked on r30e's layout, but not released, since its base is not closed; the own skew
-  check fails on it as on the base. The clean-checkout `make signoff` of both and the two `--release` runs are not done.
-  The ECO configuration's whole run on r30e used the 13-run bench patch and failed its design check (fixed in 375ce30,
-  whose ECO bench runs in CI); its other results are in the record.
+- Release 1.6, the metal-only ECO: sign-off's equivalence check of r30e's ECO layout failed on
+  `u_merger.drop_count[0]`, whose patched value ignored saturation. The mapper, with vectors now biased bus by bus,
+  finds no net or AND of two nets of the layout for bit 0's new value and refuses the patch, so `make metal_eco`, and
+  with it `make signoff`, stops at the patch step. What it lacks: bit 0 needs `stage_store & !stream_ready &
+  !core_rst`, three literals from spares (for example two of a cluster's AND2 and AO22), which the mapper does not
+  build. The ECO configuration's run on r30e also failed its design check on a 13th bench run (fixed in 375ce30, whose
+  ECO bench passes in CI). The base is not closed either, and no `--release` run was made.
 - The ECO's patch is found by random simulation (4,096 vectors) and rests on sign-off's equivalence check for proof.
   The mapper expresses only changes of the form S ? A : D over the layout's nets and refuses others. The bound of four
   registers a cluster with one NAND2 and inverter pair comes from two trials (e1, e5) on one layout.
