@@ -251,6 +251,8 @@ Open:
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
 - CI takes 60 minutes (`.ci/run` on a clean clone of 375ce30 with an empty home, passed, beside two sign-off runs;
+  the commits after it change the ECO mapper, the order inside `make signoff` and documents, none of which `make ci`
+  runs;
   48 minutes on 4b8f499 alone before the ECO bench joined it), over the 20-minute aim, mostly in sign-off's bench and
   mutant steps, which now run for the base and for the ECO's patched copy.
 
