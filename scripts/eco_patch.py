@@ -50,6 +50,20 @@ CLEAR_FORMS = [("and2",), ("ao22",), ("nand2", "inv"), ("nand2", "nor2")]
 SET_FORMS = [("or2",), ("nor2", "inv")]
 SELECT_FORMS = [("ao22",)]
 SELECT_AND_FORMS = [("ao22", "and2"), ("ao22", "nand2", "inv")]
+# A as the AND of up to three literals of layout nets, each true or complemented, keyed by the literals' polarities with
+# the true ones first. The gates beside the AO22 give the literals' AND on net A:
+#   -      INV(n)                     - -    NOR2(n1, n2)              + -    AND2(p, INV(n))
+#   + - -  AND2(p, NOR2(n1, n2))      + + -  NOR2(NAND2(p1, p2), n)    - - -  NOR2(OR2(n1, n2), n3)
+#   + + +  NOR2(NAND2(p1, p2), INV(p3))
+PRODUCT_FORMS = {
+    (False,): ("ao22", "inv"),
+    (False, False): ("ao22", "nor2"),
+    (True, False): ("ao22", "and2", "inv"),
+    (True, False, False): ("ao22", "and2", "nor2"),
+    (True, True, False): ("ao22", "nand2", "nor2"),
+    (False, False, False): ("ao22", "or2", "nor2"),
+    (True, True, True): ("ao22", "nand2", "nor2", "inv"),
+}
 
 
 class EcoError(Exception):
@@ -1009,6 +1023,9 @@ class Patch:
             if net not in excluded:
                 classes[value].append(net)
         self.classes = {value: sorted(nets, key=self.net_rank) for value, nets in classes.items()}
+        self.excluded = excluded
+        self.cone_depth = 16
+        self.product_heads = 48
 
     def net_rank(self, net):
         driver = self.layout.drivers.get(net)
@@ -1040,7 +1057,101 @@ class Patch:
             if partners:
                 second = min(partners, key=lambda value: self.net_rank(self.classes[value][0]))
                 return ("and", first, second)
-        return None
+        return self.product(name, ones, ~new & on)
+
+    def cone(self, net, depth):
+        # Nets in the fan-in of net through logic cells, up to depth cells deep; registers, clock gates, macros and
+        # ports end it.
+        layout = self.layout
+        seen = {net}
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                driver = layout.drivers.get(current)
+                if driver is None or driver[0] == "port":
+                    continue
+                if driver[0] == "assign":
+                    inputs = [driver[1]]
+                else:
+                    model = layout.models[driver[0]]
+                    if model.kind != "logic":
+                        continue
+                    inputs = [layout.pin_net(driver[0], pin) for pin in model.inputs]
+                for item in inputs:
+                    if item is not None and item not in seen and item not in (CONSTANT_0, CONSTANT_1):
+                        seen.add(item)
+                        following.append(item)
+            frontier = following
+        return seen
+
+    def product(self, name, ones, zeros):
+        # A as the AND of up to three literals, each a net of the register's old next-state cone, true or complemented.
+        # Only nets of that cone are taken, so that A is built from the signals that the old logic reads; the literal
+        # takes the cone's own nets of its value, not equal-valued nets elsewhere.
+        target = self.targets[name]
+        if "cone" not in target:
+            values = self.simulation.values
+            nets = defaultdict(list)
+            for net in self.cone(target["data"], self.cone_depth):
+                if net in self.excluded or net not in values:
+                    continue
+                nets[values[net]].append(net)
+            target["cone"] = {value: sorted(items, key=self.net_rank) for value, items in nets.items()}
+        cone = target["cone"]
+        mask = self.mask
+        literals = {}
+        for value in cone:
+            for positive, literal in ((True, value), (False, mask ^ value)):
+                if literal & ones != ones:
+                    continue
+                kills = zeros & ~literal
+                if kills == 0:
+                    continue
+                key = (not positive, self.net_rank(cone[value][0]))
+                if kills not in literals or key < literals[kills][0]:
+                    literals[kills] = (key, (value, positive))
+        if not literals:
+            return None
+        ordered = sorted(literals.items(), key=lambda item: (-popcount(item[0]), item[1][0]))
+        for kills, (_, literal) in ordered:
+            if kills == zeros:
+                return self.product_form([literal], cone)
+        found = []
+        for count in (2, 3):
+            heads = ordered[:self.product_heads]
+            for index, (first, (_, one)) in enumerate(heads):
+                if count == 2:
+                    rest = zeros & ~first
+                    for kills, (_, two) in ordered:
+                        if kills & rest == rest:
+                            found.append([one, two])
+                            break
+                    continue
+                for second, (_, two) in heads[index + 1:]:
+                    rest = zeros & ~(first | second)
+                    for kills, (_, three) in ordered:
+                        if kills & rest == rest:
+                            found.append([one, two, three])
+                            break
+            if found:
+                break
+        if not found:
+            return None
+        # Fewest gates, then the most true literals
+        best = min(found, key=lambda items: (len(PRODUCT_FORMS[self.signature(items)]),
+                                             -sum(1 for item in items if item[1])))
+        return self.product_form(best, cone)
+
+    @staticmethod
+    def signature(literals):
+        return tuple(sorted((item[1] for item in literals), reverse=True))
+
+    def product_form(self, literals, cone):
+        literals = sorted(literals, key=lambda item: not item[1])
+        if len(literals) == 1 and literals[0][1]:
+            return ("net", literals[0][0])
+        return ("product", tuple((value, positive, tuple(cone[value])) for value, positive in literals))
 
     def constant_under(self, select, name):
         target = self.targets[name]
@@ -1092,12 +1203,15 @@ class Patch:
         # Ranking
         def cost(entry):
             select, forms = entry
-            needs_select = any(form[0] in ("net", "and") or form == ("constant", 1) for form in forms.values())
-            needs_complement = any(form[0] in ("net", "and") or form == ("constant", 0)
+            needs_select = any(form[0] in ("net", "and", "product") or form == ("constant", 1)
+                               for form in forms.values())
+            needs_complement = any(form[0] in ("net", "and", "product") or form == ("constant", 0)
                                    for form in forms.values())
             inverters = int(needs_select and select not in self.classes) \
                 + int(needs_complement and (mask ^ select) not in self.classes)
-            gates = sum(1 for form in forms.values() if form[0] == "and")
+            gates = sum(1 for form in forms.values() if form[0] == "and") \
+                + sum(len(PRODUCT_FORMS[self.signature(form[1])]) - 1 for form in forms.values()
+                      if form[0] == "product")
             return (gates + inverters, popcount(select), self.label(select))
 
         valid.sort(key=cost)
@@ -1125,6 +1239,8 @@ class Patch:
         if form[0] == "net":
             nets = self.classes[form[1]]
             return f"net {nets[0]} ({len(nets)} equal nets)"
+        if form[0] == "product":
+            return "AND of " + ", ".join(("" if positive else "!") + nets[0] for value, positive, nets in form[1])
         return f"AND of nets {self.classes[form[1]][0]} and {self.classes[form[2]][0]}"
 
 
@@ -1279,6 +1395,8 @@ class Mapper:
                 chosen = self.take_form(here, SET_FORMS)
             elif form[0] == "net":
                 chosen = self.take_form(here, SELECT_FORMS)
+            elif form[0] == "product":
+                chosen = self.take_form(here, [PRODUCT_FORMS[Patch.signature(form[1])]])
             else:
                 chosen = self.take_form(here, SELECT_AND_FORMS)
             if chosen is None:
@@ -1316,6 +1434,10 @@ class Mapper:
             elif kinds[0] == "ao22":
                 if form[0] == "net":
                     value = ("class", form[1])
+                elif form[0] == "product":
+                    value = ("net", "eco_" + sanitize(name) + "_value")
+                    self.new_nets.append(value[1])
+                    self.wire_product(name, chosen[1:], form[1], value)
                 else:
                     value = ("net", "eco_" + sanitize(name) + "_value")
                     self.new_nets.append(value[1])
@@ -1347,12 +1469,67 @@ class Mapper:
         for spare, pin, signal in self.gates:
             if signal[0] == "class":
                 signal = ("net", self.nearest_net(patch.classes[signal[1]], self.spares[spare]["position"]))
+            elif signal[0] == "among":
+                signal = ("net", self.nearest_net(list(signal[1]), self.spares[spare]["position"]))
             resolved.append((spare, pin, signal))
         self.gates = resolved
         self.resolve("select", "eco_select", patch.select_nets, patch.complement_nets)
         self.resolve("complement", "eco_select_n", patch.complement_nets, patch.select_nets)
         self.register_rows = [(name, self.expression(driving), chosen, length)
                               for name, driving, chosen, length in self.register_rows]
+
+    def wire_product(self, name, gates, literals, value):
+        # gates follow PRODUCT_FORMS without the AO22; literals have the true ones first.
+        signature = Patch.signature(literals)
+        nets = [("among", tuple(nets)) for _, _, nets in literals]
+        inner = "eco_" + sanitize(name) + "_term"
+        if signature == (False,):
+            self.connect(gates[0], "A", nets[0])
+            self.connect(gates[0], "Y", value)
+            return
+        if signature == (False, False):
+            self.connect(gates[0], "A", nets[0])
+            self.connect(gates[0], "B", nets[1])
+            self.connect(gates[0], "Y", value)
+            return
+        self.new_nets.append(inner)
+        if signature == (True, False):
+            and2, inv = gates
+            self.connect(inv, "A", nets[1])
+            self.connect(inv, "Y", ("net", inner))
+            self.connect(and2, "A", nets[0])
+            self.connect(and2, "B", ("net", inner))
+            self.connect(and2, "Y", value)
+        elif signature == (True, False, False):
+            and2, nor2 = gates
+            self.connect(nor2, "A", nets[1])
+            self.connect(nor2, "B", nets[2])
+            self.connect(nor2, "Y", ("net", inner))
+            self.connect(and2, "A", nets[0])
+            self.connect(and2, "B", ("net", inner))
+            self.connect(and2, "Y", value)
+        elif signature in ((True, True, False), (False, False, False)):
+            first, nor2 = gates
+            self.connect(first, "A", nets[0])
+            self.connect(first, "B", nets[1])
+            self.connect(first, "Y", ("net", inner))
+            self.connect(nor2, "A", ("net", inner))
+            self.connect(nor2, "B", nets[2])
+            self.connect(nor2, "Y", value)
+        elif signature == (True, True, True):
+            nand2, nor2, inv = gates
+            other = inner + "_n"
+            self.new_nets.append(other)
+            self.connect(nand2, "A", nets[0])
+            self.connect(nand2, "B", nets[1])
+            self.connect(nand2, "Y", ("net", inner))
+            self.connect(inv, "A", nets[2])
+            self.connect(inv, "Y", ("net", other))
+            self.connect(nor2, "A", ("net", inner))
+            self.connect(nor2, "B", ("net", other))
+            self.connect(nor2, "Y", value)
+        else:
+            raise EcoError(f"{name}: no mapping for literals {signature}")
 
     def expression(self, spare):
         entry = self.spares[spare]
