@@ -217,7 +217,15 @@ The taps are then centred on the latest tap's register window, by up to two dela
 tap and by the tap's size, within 32 ps of slew on estimates. Routed, the taps' centres still drift apart (14.5 ps in
 r25a), so the ECO stage centres them again on extracted wires, aimed at the median tap, by the same sizes and delay
 buffers within 45 ps of slew. Before that it mends clock slew over 47 ps on extracted wires: a tap is sized up, and a
-builder leaf hands each load farther than 30 um from it to the nearest free-clock leaf within 30 um of the load. The other macros (the round keys and the hash key) are fed
+builder leaf hands each load farther than 30 um from it to the nearest free-clock leaf within 30 um of the load.
+After the taps are centred, the ECO stage trims the register window on extracted wires (``flow/clock_trim.tcl``):
+under one tap the builder may leave some clock gates a buffer level deeper than others, and in r30e the registers
+behind one of them arrived 31 ps after the earliest of that tap. The trim aims every register clock pin of clk at a
+band of 25 ps (late arrivals at SS with the 5% derate, 23.8 ps without) round the window's centre, and sizes tree
+buffers and register clock gates on the paths of the pins outside it, one size a step and within 45 ps of slew at the
+cell's loads, keeping at each step the change that most reduces the pins' summed distance outside the band. The
+own check reads the latest late arrival against the earliest early one without derates, which lie about 20 ps apart
+at one register, so the band leaves it about 3 ps inside 47 ps. The other macros (the round keys and the hash key) are fed
 from the nearest register tree through a buffer, and every macro clock pin has a buffer of its own beside it; the feeds
 aim at the centre of the registers' window, and the taps are centred once more after them. The macro clock pin nets are
 routed first too.
@@ -283,12 +291,17 @@ nothing else.
 - The new next state of each counter bit is ``S ? A : D``, with ``S`` the layout's net that equals ``drops_taken``,
   ``D`` the net on the register's D pin, ``A = 0`` for bits 1 to 15 and ``A = drop & !core_rst`` for bit 0. Release
   1.5's layout has no net for bit 0's value and no AND of two nets that gives it, since ``drop`` itself is merged into
-  the counter's increment logic. Bit 0 therefore needs three literals (``stage_store``, ``stream_ready`` and
-  ``core_rst``) from spares, which the mapper does not yet build, and the ECO stops there.
+  the counter's increment logic. The mapper (``scripts/eco_patch.py``) then builds ``A`` as the AND of up to three
+  literals, each a net of the register's old next-state cone (16 cells deep), true or complemented, and takes the nets
+  of that cone only, not equal-valued nets elsewhere. For bit 0 it finds three true literals, the nets that carry
+  ``stage_store``, ``!core_rst`` and ``!stream_ready`` in the layout, and builds ``NOR2(NAND2(a, b), INV(c))`` beside
+  the AO22 in one cluster.
 - Bits 1 to 15 take ``D & !S`` from an AND2, an AO22 with B1 and B2 left tied low, a NAND2 and an inverter, or a NAND2
-  and a NOR2 with both inputs joined; bit 0 takes an AO22. Each bit takes the nearest cluster with free cells, four
-  bits a cluster at most and one NAND2 and inverter pair, because a second pair beside the first left pins that the
-  router could not reach.
+  and a NOR2 with both inputs joined; bit 0 takes an AO22, a NAND2, a NOR2 and an inverter. Each bit takes the nearest
+  cluster with free cells, four bits a cluster at most and one NAND2 and inverter pair, because a second pair beside
+  the first left pins that the router could not reach.
+- The mapper finds the patch by simulation on 4,096 vectors biased bus by bus, and checks the edited netlist on 8,192
+  others; sign-off's equiv and rtl checks of the ECO configuration prove it.
 - Only the changed nets are routed, with every other net held as special wiring, so no neighbour and no trunk wire
   moves. Spares beside a violation that the router leaves are left out, and the patch is mapped again, for up to
   three rounds.

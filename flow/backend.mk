@@ -21,7 +21,7 @@ $(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(TOP).odb))
 $(BUILD)/cts/inputs.sha: flow/scan_order.tcl flow/clock_trunk.tcl flow/clock_taps.tcl
 $(eval $(call backend_stage,route,$(BUILD)/cts/$(TOP).odb))
 $(eval $(call backend_stage,eco,$(BUILD)/route/$(TOP).odb))
-$(BUILD)/eco/inputs.sha: flow/clock_taps.tcl
+$(BUILD)/eco/inputs.sha: flow/clock_taps.tcl flow/clock_trim.tcl
 $(eval $(call backend_stage,finish,$(BUILD)/$(FINISH_FROM)/$(TOP).odb))
 
 cts: $(BUILD)/cts/$(TOP).odb

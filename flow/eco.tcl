@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_taps.tcl
+source flow/clock_trim.tcl
 
 # Repairs the setup, hold and slew misses that the routed database still has, on extracted wires, and routes the
 # changed nets again. The finish stage starts from here.
@@ -126,6 +127,13 @@ foreach tap $taps {
 lassign [balance_taps $taps $clock_tap_sizes $clock_delay_sizes $clock_tap_routed_slew $clock_delay_step \
     $clock_tap_delays median {}] - window
 puts [format "taps centred on extracted wires: registers' window %.1f ps" $window]
+# Under one tap the builder left clock gates a buffer level deeper than others, and the tap's window reached 30.9 ps of
+# the 47 ps that the own check allows (r30e). The tree cells on the paths of the registers outside the aimed band are
+# sized, on the extracted wires (flow/clock_trim.tcl).
+lassign [trim_clock_window $clock_trim_families $clock_trim_aim $clock_tap_routed_slew $clock_trim_steps] \
+    trim_before trim_after trim_sized
+puts [format "clock window trimmed from %.1f to %.1f ps at SS by sizing %d tree cells" $trim_before $trim_after \
+    [llength $trim_sized]]
 fix_tap_delays $taps
 global_route -end_incremental
 detailed_route -output_drc $build/eco/drc_taps.rpt
