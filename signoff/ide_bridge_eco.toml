@@ -33,8 +33,9 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The patch changes 49 nets: 24 new ones, the 16 counter registers' old D nets, the select and its complement, the two
-# nets that make bit 0's value, and the tie nets of the 5 clusters that serve it (build/metal_eco/patch/changed_nets.txt).
+# The patch changes 51 nets: 25 new ones, the 16 counter registers' old D nets, the select and its complement, the three
+# nets that bit 0's value is made from, and the tie nets of the 5 clusters that serve it
+# (build/metal_eco/patch/changed_nets.txt of r31's ECO).
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 51
