@@ -115,4 +115,18 @@ $(METAL_ECO)/finish/eco.png: $(METAL_ECO)/finish/$(TOP).odb flow/eco_image.tcl f
 	$(call picture,flow/eco_image.tcl,$(METAL_ECO)/eco_image.log)
 	test -s $@ || { tail -5 $(METAL_ECO)/eco_image.log; echo "$@ was not drawn"; exit 1; }
 
-eco_picture: $(METAL_ECO)/finish/eco.png
+# The ECO layout's own layout and clock-tree pictures come from the base's scripts, run with the ECO's folder as the
+# build, whose finish/ holds the ECO's DEF.
+eco_layout_picture = $(subst BUILD=$(BUILD) ,BUILD=$(METAL_ECO) ,$(call picture,$(1),$(2)))
+$(METAL_ECO)/finish/layout.png: $(METAL_ECO)/finish/$(TOP).odb flow/layout_image.tcl flow/common.tcl flow/settings.tcl
+	rm -f $@
+	$(call eco_layout_picture,flow/layout_image.tcl,$(METAL_ECO)/layout_image.log)
+	test -s $@ || { tail -5 $(METAL_ECO)/layout_image.log; echo "$@ was not drawn"; exit 1; }
+
+$(METAL_ECO)/finish/clock_tree.png: $(METAL_ECO)/finish/$(TOP).odb flow/clock_image.tcl flow/common.tcl \
+		flow/settings.tcl
+	rm -f $@
+	$(call eco_layout_picture,flow/clock_image.tcl,$(METAL_ECO)/clock_image.log)
+	test -s $@ || { tail -5 $(METAL_ECO)/clock_image.log; echo "$@ was not drawn"; exit 1; }
+
+eco_picture: $(METAL_ECO)/finish/eco.png $(METAL_ECO)/finish/layout.png $(METAL_ECO)/finish/clock_tree.png

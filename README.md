@@ -279,7 +279,7 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | `make clock_stages` | the clk tree at every step from its build to the finish: arrivals, level delays, layers, estimate against extraction |
 | `make hold_ends` | the layout's hold cells by the class of end they pad |
 | `make eco_sources`, `make eco_synth`, `make eco_bench` | the patched copy of the RTL, bench and design file; its synthesis; sign-off's bench checks on it |
-| `make metal_eco`, `make metal_eco_refuse`, `make eco_picture` | the metal-only ECO on the finished layout, to its DEF, GDS and parasitics; its scripts refusing bad inputs; the picture of its changed nets and spares |
+| `make metal_eco`, `make metal_eco_refuse`, `make eco_picture` | the metal-only ECO on the finished layout, to its DEF, GDS and parasitics; its scripts refusing bad inputs; the picture of its changed nets and spares, and the ECO layout's layout and clk-tree pictures |
 | `make signoff` | everything from a clean checkout to GDS, the ECO on it, every own script on both layouts, and `signoff run --record` of `signoff/ide_bridge.toml` and `signoff/ide_bridge_eco.toml` |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make -C tb/unit unit` | unit testbenches of the AES and GHASH datapath |
