@@ -101,8 +101,8 @@ CQ-8      Centring on the median does not bound the west registers  low      Wes
 Spare cells and a metal-only ECO
 --------------------------------
 
-The plan for release 1.5's spare cells and release 1.6's metal-only ECO was read before the first script by a reviewer
-who had the requirements, the whole plan and the released project. The plan was corrected for each finding.
+The design review of the plan for release 1.5's spare cells and release 1.6's metal-only ECO found the cases below
+before the first script, and the plan was corrected for each.
 
 ========= ========================================================= ======== =============================================== ===========================================
 Id        Failing case                                              Severity Fix                                             Covered by

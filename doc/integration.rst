@@ -23,8 +23,11 @@ A later fix in metal is made as release 1.6 is:
 - The RTL and bench changes are patches in ``eco/``, which ``make eco_sources`` applies to a copy of the released
   sources. ``make eco_synth`` synthesizes the copy.
 - ``scripts/eco_patch.py`` compares the two synthesized netlists by simulation, finds the registers whose next state
-  changed, and expresses each new next state over the layout's nets as ``S ? A : D``. It maps each onto free spares
-  of the nearest clusters and writes the netlist edits as odb commands. It refuses any change outside that form.
+  changed, and expresses each new next state over the layout's nets as ``S ? A : D``, with ``S`` one net or its
+  complement and ``A`` a constant, a net, or the AND of up to three literals of the register's old next-state cone.
+  It maps each onto free spares of the nearest clusters (an AO22 for the select, and beside it an AND2, NOR2, NAND2,
+  OR2 or inverter for the literals) and writes the netlist edits as odb commands. It refuses any change outside that
+  form, and a change that it cannot express so needs cells added, with every start cell kept in place.
 - ``flow/metal_eco.tcl`` applies the edits to a copy of the finished database. No cell is placed, moved, sized or
   removed, fillers included.
 - The changed nets are routed alone, with every other net held as special wiring (``scripts/eco_held_def.py`` and
@@ -34,7 +37,9 @@ A later fix in metal is made as release 1.6 is:
   keeps the base layers, the clock tree, the ports, pins, pin order and outline.
 
 A cluster can serve four registers at most, and only one of them through a NAND2 and an inverter side by side, since
-two such pairs in one cluster left pins that the router could not reach.
+two such pairs in one cluster left pins that the router could not reach. Release 1.6 took 30 of the 480 logic spares,
+in 5 of the 40 clusters, at x = 182 to 206 um and y = 67 to 108 um beside the counter; the other 35 clusters and the spare flops are
+untouched.
 
 Figures of the current layout`_ and name the run that gave them.
 

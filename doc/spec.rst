@@ -293,9 +293,9 @@ nothing else.
   1.5's layout has no net for bit 0's value and no AND of two nets that gives it, since ``drop`` itself is merged into
   the counter's increment logic. The mapper (``scripts/eco_patch.py``) then builds ``A`` as the AND of up to three
   literals, each a net of the register's old next-state cone (16 cells deep), true or complemented, and takes the nets
-  of that cone only, not equal-valued nets elsewhere. For bit 0 it finds three true literals, the nets that carry
-  ``stage_store``, ``!core_rst`` and ``!stream_ready`` in the layout, and builds ``NOR2(NAND2(a, b), INV(c))`` beside
-  the AO22 in one cluster.
+  of that cone only, not equal-valued nets elsewhere. For bit 0 it finds three true literals, nets whose drivers
+  give ``stage_store``, ``!core_rst`` and ``!stream_ready``, and builds ``NOR2(NAND2(a, b), INV(c))`` beside the AO22
+  in one cluster.
 - Bits 1 to 15 take ``D & !S`` from an AND2, an AO22 with B1 and B2 left tied low, a NAND2 and an inverter, or a NAND2
   and a NOR2 with both inputs joined; bit 0 takes an AO22, a NAND2, a NOR2 and an inverter. Each bit takes the nearest
   cluster with free cells, four bits a cluster at most and one NAND2 and inverter pair, because a second pair beside

@@ -99,3 +99,5 @@ r30c,2026-12-27,4aff1c0,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"trial on a
 r30d,2026-12-27,4aff1c0,1,finish,0.0,0.0,13.8,0.0,,,0,,,,"trial on an uncommitted variant: r30c with empty k-means centres started again in each round; own skew 51.4 ps at SS, clock slew 60.6 ps at the store tap's leaf"
 r30e,2026-12-27,99f1b41,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"r30c's flow as committed, run again: 560 spares; own skew 51.5 / 36.8 / 29.5 ps fails at SS; make ir 12.30 mW outside the macros, spares 0.054 mW; release 1.5 not closed"
 r30e-eco,2026-12-27,99f1b41,1,metal_eco,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"metal-only ECO on r30e's layout: 29 spares, 49 nets rerouted with the others held, round 2 after the spares by four router violations were left out; counter setup +31.5 ps, hold +54.5 ps; sign-off frozen passes, equivalence fails on drop_count[0] (bit 0 patched without saturation); trials e1 to e6 in r30_spares_and_eco.rst"
+r31,2026-12-27,77cface,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1210,60185,,"fourth tree attempt on r30e's routed layout (route stage rebuilt identical): the ECO stage trims the clk window by sizing 18 tree buffers and clock gates, 32.5 to 25.0 ps (late, SS, derated); own skew 41.2 / 30.7 / 26.6 ps, slew 48.7 ps; sign-off slack and electrical pass (--only)"
+r31-eco,2026-12-27,6cceaed,1,metal_eco,0.0,0.0,13.0,0.0,4.1,,0,1210,60185,,"metal-only ECO on r31's layout with bit 0 built from three literals: 30 spares of 5 clusters, 51 nets rerouted, round 2; counter setup +32.0 ps, hold +55.5 ps; own skew 41.1 / 30.7 / 26.6 ps; sign-off equiv, rtl and frozen pass (--only; 0 cells added, removed, resized or moved)"
