@@ -110,14 +110,17 @@ Id        Failing case                                              Severity Fix
 EC-1      The ECO's configuration cannot name its own netlist or    high     The bump sources moved to                       ``signoff/ide_bridge_eco.toml`` names the
           layout: it would include the layout configuration, whose           ``signoff/ide_bridge.bumps.toml`` and the modes patched copy's netlist, the ECO's DEF and
           files are release 1.5's, and an included file cannot be            and crossings to ``ide_bridge.common.toml``,    GDS and ``build/metal_eco/src/design.json``;
-          overridden, so frozen would compare release 1.5 with               which both configurations include; each names   r30e's ECO run: frozen passed; equiv ran
-          itself and equivalence of the drop counter would fail.             its own files and design file.                  against the patched netlist and failed on
-                                                                                                                             bit 0, the patch's fault (r30 record)
-EC-2      The router moves neighbouring wires and clock trunks      medium   The changed nets are routed with every other    r30e's ECO: 61,012 nets held, their entries
-          whatever their wire type, so a moved trunk could fail the          net held as special wiring in a scratch DEF     byte-identical after the splice; frozen's
-          own clock checks, which read only the base.                        and spliced back; a goal bounds nets_rerouted;  nets_rerouted; own checks on the ECO layout
-                                                                             the own checks run on the ECO's layout too.
+          overridden, so frozen would compare release 1.5 with               which both configurations include; each names   r32's ECO run: frozen against the saved
+          itself and equivalence of the drop counter would fail.             its own files and design file.                  release 1.5 database and equivalence with
+                                                                                                                             the patched copy both pass (r30e's run had
+                                                                                                                             failed equivalence on bit 0, the patch's
+                                                                                                                             fault, fixed in b59b5f1)
+EC-2      The router moves neighbouring wires and clock trunks      medium   The changed nets are routed with every other    r32's ECO: 61,010 nets held and spliced
+          whatever their wire type, so a moved trunk could fail the          net held as special wiring in a scratch DEF     back unchanged, frozen's clock_tree and
+          own clock checks, which read only the base.                        and spliced back; a goal bounds nets_rerouted;  base_layers items pass, 51 nets rerouted
+                                                                             the own checks run on the ECO's layout too.     against the goal of 51, and the own clock,
+                                                                                                                             scan and reset checks pass on the ECO layout
 EC-3      A TAP reset after the core's copy loses the copy's drops  medium   ``doc/interface.rst`` states that a TAP reset   the ECO bench's reset run with
-          in release 1.6, where release 1.5 returns them at the              between the copy and the DR scan discards the   ``+drops_clear``, case ``drops_tap_reset``
-          next read.                                                         copy and, in release 1.6, its drops.
+          in release 1.6, where release 1.5 returns them at the              between the copy and the DR scan discards the   ``+drops_clear``, case ``drops_tap_reset``,
+          next read.                                                         copy and, in release 1.6, its drops.            in r32's ECO bench check
 ========= ========================================================= ======== =============================================== ===========================================

@@ -77,3 +77,28 @@ On r30e's ECO start layout the patch routed in round 2, after round 1 left two v
 - ``signoff run signoff/ide_bridge_eco.toml --only equiv,rtl,frozen``: all pass. Frozen: 0 cells added, removed,
   resized or moved, 51 nets rerouted against the goal of 51, no change to the base layers, clock tree, ports, pins,
   pin order or outline.
+
+r32: the releases
+-----------------
+
+r32 is a clean clone of 6cceaed with ``../shared`` beside it and an empty ``build/``: ``make signoff THREADS=8``, from
+synthesis to both sign-off runs, started at 15:32 and exited 0 at 17:58 (146 minutes), with only picture jobs beside
+it. Every stage's DEF that was compared (global placement, detailed placement, tree, route, finish, and the ECO's
+finish) has the same sha256 as r31's, so r31's figures are r32's.
+
+- Own scripts on the base: the clock-tree check passes at SS, TT and FF in all four modes (41.2 / 30.7 / 26.6 ps,
+  insertion 317.4 ps, worst slew 48.7 / 40.0 / 38.5 ps), scan shift (16 chains, longest 1,035 flops) and reset state
+  pass, SLVT 4.9%, and every refusal case fails its check. ``make hold_ends``: 1,210 hold cells. ``make ir``: 12.31 mW
+  outside the macros at TT (clock tree 5.19, registers 2.45, other logic 4.66), VDD 1.09% and VSS 1.25% at 1.25x.
+  ``make power_groups``: the spares' group takes 0.054 mW (560 cells).
+- Sign-off of the base (``r32_signoff.txt``): **SIGNOFF PASS**, 28 checks, figures written to ``runs/signoff.csv``;
+  setup +12.9 ps at SS and hold +4.1 ps at FF in every mode, port skew 11.6 ps at SS, clock slew 28.3 ps at TT, power
+  37.3 mW, IR drop VDD 1.13% and VSS 1.25% at 1x, equivalence of all 16,681 registers' next states, lines 99.1% and
+  branches 98.6%, mutants 28 of 30 and 19 of 20.
+- The ECO: the patch of r31-eco, routed in round 2; its own scripts pass on the ECO layout (41.1 / 30.7 / 26.6 ps,
+  scan shift, reset state, ``make metal_eco_refuse``).
+- Sign-off of the ECO (``r32_eco_signoff.txt``): **SIGNOFF PASS**, 29 checks, figures written to ``runs/signoff.csv``;
+  frozen 0 cells added, removed, resized or moved and 51 nets rerouted (goal 51), with no change to the base layers,
+  clock tree, ports, pins, pin order or outline; equivalence with the patched copy's synthesized netlist (50,414
+  cells) for all 16,681 registers; setup +13.0 ps, hold +4.1 ps, power 37.3 mW, IR drop VDD 1.13% and VSS 1.25%; the
+  patched bench's lines 99.1% and branches 98.8%, mutants 28 of 30 and 19 of 20.

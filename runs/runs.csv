@@ -101,3 +101,5 @@ r30e,2026-12-27,99f1b41,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"r30c's flo
 r30e-eco,2026-12-27,99f1b41,1,metal_eco,0.0,0.0,12.9,0.0,4.1,,0,1211,60186,,"metal-only ECO on r30e's layout: 29 spares, 49 nets rerouted with the others held, round 2 after the spares by four router violations were left out; counter setup +31.5 ps, hold +54.5 ps; sign-off frozen passes, equivalence fails on drop_count[0] (bit 0 patched without saturation); trials e1 to e6 in r30_spares_and_eco.rst"
 r31,2026-12-27,77cface,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1210,60185,,"fourth tree attempt on r30e's routed layout (route stage rebuilt identical): the ECO stage trims the clk window by sizing 18 tree buffers and clock gates, 32.5 to 25.0 ps (late, SS, derated); own skew 41.2 / 30.7 / 26.6 ps, slew 48.7 ps; sign-off slack and electrical pass (--only)"
 r31-eco,2026-12-27,6cceaed,1,metal_eco,0.0,0.0,13.0,0.0,4.1,,0,1210,60185,,"metal-only ECO on r31's layout with bit 0 built from three literals: 30 spares of 5 clusters, 51 nets rerouted, round 2; counter setup +32.0 ps, hold +55.5 ps; own skew 41.1 / 30.7 / 26.6 ps; sign-off equiv, rtl and frozen pass (--only; 0 cells added, removed, resized or moved)"
+r32,2026-12-27,6cceaed,1,finish,0.0,0.0,12.9,0.0,4.1,,0,1210,60185,,"release 1.5: clean-checkout make signoff at 8 threads, layout byte-identical to r31; sign-off SIGNOFF PASS (28 checks, recorded), setup +12.9 ps, hold +4.1 ps, 37.3 mW, IR 1.13% / 1.25%; own skew 41.2 / 30.7 / 26.6 ps; make ir 12.31 mW outside the macros, spares 0.054 mW"
+r32-eco,2026-12-27,6cceaed,1,metal_eco,0.0,0.0,13.0,0.0,4.1,,0,1210,60185,,"release 1.6: the metal-only ECO in the same make signoff, byte-identical to r31-eco; sign-off SIGNOFF PASS (29 checks, recorded): frozen 0 cells added, removed, resized or moved, 51 nets rerouted; equivalence with the patched copy proved; own skew 41.1 / 30.7 / 26.6 ps"
