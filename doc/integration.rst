@@ -8,7 +8,7 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r28. Figures that depend on the layout are
+The picture is drawn by ``make picture`` from the routed layout of run r32 (release 1.5). Figures that depend on the layout are
 collected under `Fixes in metal
 --------------
 
@@ -246,37 +246,38 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout. They are taken from run r28, the whole ``make signoff`` of a clean checkout of
-commit 72829e6, whose layout is the one in the picture (``runs/r28_release_1_3.rst``). Figures that rest on the SRAM
-views are estimates.
+These figures change with each layout. They are taken from run r32, the whole ``make signoff`` of a clean checkout of
+commit 6cceaed, whose base layout (release 1.5) is the one in the picture (``runs/r31_releases_1_5_1_6.rst``). The
+ECO layout of release 1.6 gives the same figures, but for a worst setup slack of +13.0 ps and an own skew of 41.1 ps
+at SS. Figures that rest on the SRAM views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                331 ps (r28)       249 ps (r28)       203 ps (r28)
-clk skew                           44.7 ps (r28)      34.8 ps (r28)      29.9 ps (r28)
-sign-off clock latency             308 ps (r28)       230 ps (r28)       186 ps (r28)
-sign-off port skew                 13.5 ps (r28)      11.7 ps (r28)      10.8 ps (r28)
-worst setup slack, estimate        +7.4 ps (r28)
-worst hold slack, estimate                                               +4.2 ps (r28)
+clk insertion delay                317 ps (r32)       237 ps (r32)       193 ps (r32)
+clk skew                           41.2 ps (r32)      30.7 ps (r32)      26.6 ps (r32)
+sign-off clock latency             297 ps (r32)       222 ps (r32)       179 ps (r32)
+sign-off port skew                 11.6 ps (r32)      9.3 ps (r32)       8.8 ps (r32)
+worst setup slack, estimate        +12.9 ps (r32)
+worst hold slack, estimate                                               +4.1 ps (r32)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
-off). The latency is sign-off's mean clock arrival at the 998 port registers, which the top balances to, and the port
+off). The latency is sign-off's mean clock arrival at the 997 port registers, which the top balances to, and the port
 skew its spread over them.
 
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         60,288 (r28)
-hold cells among them              1,260 (r28)
-synthesized cells                  50,696 (r28)
-cell and macro area                15,714 um2, 62.9% of the core (r28)
-scan chains                        16 chains of 1,032 and 1,033 flops, stitched by clock leaf (r28)
+cells, taps and fill aside         60,185, of which 560 spares (r32)
+hold cells among them              1,210 (r32)
+synthesized cells                  50,696 (r32)
+cell and macro area                15,691 um2, 62.8% of the core (r32)
+scan chains                        16 chains of 1,034 and 1,035 flops, spare flops included, stitched by clock leaf (r32)
 west pins, centres                 from y = 70.38 to 104.65 um (r18, r21)
 east pins, centres                 from y = 50.06 to 96.30 um (r18, r21)
 south pins, centres                from x = 6.06 to 193.55 um (r18, r21)
-power at the bench's peak          37.7 mW, estimate (r28)
-static IR drop at that power       VDD 1.13%, VSS 1.25% against 2.4%, estimate (r28)
-drop at 1.25 times, make ir        VDD 1.06%, VSS 1.25% against 3%, estimate (r28)
+power at the bench's peak          37.3 mW, estimate (r32)
+static IR drop at that power       VDD 1.13%, VSS 1.25% against 2.4%, estimate (r32)
+drop at 1.25 times, make ir        VDD 1.09%, VSS 1.25% against 3%, estimate (r32)
 ================================== ==============================================================

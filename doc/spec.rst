@@ -201,7 +201,9 @@ clocks (one for a register, all behind it for a clock gate), and a tap's price r
 of them (1,377 of 16,528 in r24). The prices do not settle in the 100 rounds, so the shares are those of the last round.
 In r24 eleven taps serve 1,219 to 1,536 registers through 89 to 876 clock pins, and the packer's tap serves 2,038 through
 697, the whole east end north of y = 50 um, because the second tap in the east moved west of the line store 15 rounds
-before the end. In r28, whose gate copies are larger and fewer, the twelve taps serve 272 to 2,272 registers. The taps
+before the end. In r28, whose gate copies are larger and fewer, the twelve taps serve 272 to 2,272 registers. In r32, with the
+spares in place, two k-means centres ended on one point and that tap was dropped, so eleven register taps serve 1,219
+to 2,015 registers. The taps
 are centred on one arrival later, and r24 and r28 meet their skew budget. Taps of equal shares, from a recursive cut of
 the registers at their weighted median, were tried under three kinds of trunk in r29 and not taken: none met the skew,
 insertion and slew budgets together (``runs/r29_equal_share_trees.rst``). The thirteenth tap serves the line

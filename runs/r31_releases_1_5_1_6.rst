@@ -102,3 +102,16 @@ finish) has the same sha256 as r31's, so r31's figures are r32's.
   clock tree, ports, pins, pin order or outline; equivalence with the patched copy's synthesized netlist (50,414
   cells) for all 16,681 registers; setup +13.0 ps, hold +4.1 ps, power 37.3 mW, IR drop VDD 1.13% and VSS 1.25%; the
   patched bench's lines 99.1% and branches 98.8%, mutants 28 of 30 and 19 of 20.
+
+Release runs, in the same checkout after ``make signoff``, one after the other and alone on the machine:
+
+- ``signoff run signoff/ide_bridge.toml --release``: **SIGNOFF PASS**, 29 checks passed (record included, its figures
+  within 2% of the rows that ``make signoff`` wrote), 47 minutes; the bench alone gives lines 98.4%, branches 98.1%,
+  mutants 28 of 30 and 18 of 20.
+- ``signoff run signoff/ide_bridge_eco.toml --release``: **SIGNOFF PASS**, 30 checks passed (frozen and record
+  included), 48 minutes; the patched bench alone gives lines 98.4%, branches 98.3%, mutants 28 of 30 and 18 of 20.
+
+The rows of ``runs/signoff.csv`` for both configurations are those that r32's ``make signoff`` wrote, committed
+unchanged. The commits after 6cceaed add the record, pictures, excerpts and documents, and ``make eco_picture``'s
+layout and clock-tree pictures of the ECO layout (357b65a), which were drawn in r32's folder by that rule's commands
+while the ECO's sign-off run went on; no stage or check of the flow changed.

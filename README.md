@@ -6,106 +6,116 @@ layer as one packet of four 256-bit beats. It is built flat in ASAP7 for 1.0625 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and packets in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst), the ordering models in [doc/model.rst](doc/model.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of r28: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
+![Routed layout of r32, release 1.5: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
 
-The picture is drawn by `make picture` from the routed layout of run r28, and so is the clk tree:
+The picture is drawn by `make picture` from the routed layout of run r32 (release 1.5), and so is the clk tree:
 [runs/clock_tree.png](runs/clock_tree.png) colours the registers by the trunk tap that clocks them, and
-[runs/r28_clock_stages.txt](runs/r28_clock_stages.txt) holds the tree's figures by stage (cut from `make clock_stages`). The
+[runs/r32_clock_stages.txt](runs/r32_clock_stages.txt) holds the tree's figures by stage (cut from `make clock_stages`). The
 static drop maps of each rail at 1.25 times the workload power, drawn by `make ir` from the same layout, are
-[runs/ir/drop_VDD.png](runs/ir/drop_VDD.png) and [runs/ir/drop_VSS.png](runs/ir/drop_VSS.png).
+[runs/ir/drop_VDD.png](runs/ir/drop_VDD.png) and [runs/ir/drop_VSS.png](runs/ir/drop_VSS.png). The ECO layout of release
+1.6 has its own pictures: [the layout](runs/r32_eco_layout.png), [the clk tree](runs/r32_eco_clock_tree.png) and
+[the changed nets and spares](runs/r32_eco.png), drawn by `make eco_picture`.
 
 ## Targets and results
 
-The signed-off release is 1.3. Figures come from run r28, a clean-checkout `make signoff` of commit 72829e6 (release
-1.3), unless the row names another run. The flow at HEAD adds spare cells and a metal-only ECO, which are not closed
-(r30e, next section);
-each run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in [runs/README.rst](runs/README.rst)), and r28's
-sign-off figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by
-10%) and SRAM power on the specification's figures, so those figures are estimates.
+The signed-off releases are 1.5 (the base with spare cells) and 1.6 (the metal-only ECO on it). Figures come from run
+r32, a clean-checkout `make signoff` of commit 6cceaed with an empty `build/` at 8 threads, and from its two release
+runs, unless the row names another run. Each run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in
+[runs/README.rst](runs/README.rst)), and r32's sign-off figures for both configurations are in
+[runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by 10%) and SRAM power
+on the specification's figures, so those figures are estimates. The table gives release 1.5; release 1.6 differs only
+where the next section says.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +7.4 ps; the flow repairs setup to 0 ps | r28, 72829e6 |
-| Hold at FF | 8 ps uncertainty, repair margin 3 ps | met in all four modes, worst slack +4.2 ps | r28, 72829e6 |
-| Clock tree, sign-off | sign-off's clocks check | passes: port skew 13.5 ps at SS, slew 29.0 ps at TT | r28, 72829e6 |
-| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 44.7 / 34.8 / 29.9 ps: **met**; insertion 330.5 ps at SS (at most 350) | r28, 72829e6 |
-| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 48.6 / 44.4 / 43.4 ps at SS / TT / FF | r28, 72829e6 |
-| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r28, 72829e6 |
-| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r28, 72829e6 |
-| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r28, 72829e6 |
-| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r28, 72829e6 |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +12.9 ps; the flow repairs setup to 0 ps | r32, 6cceaed |
+| Hold at FF | 8 ps uncertainty, repair margin 3 ps | met in all four modes, worst slack +4.1 ps | r32, 6cceaed |
+| Clock tree, sign-off | sign-off's clocks check | passes: port skew 11.6 ps at SS, slew 28.3 ps at TT | r32, 6cceaed |
+| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 41.2 / 30.7 / 26.6 ps: **met**; insertion 317.4 ps at SS (at most 350) | r32, 6cceaed |
+| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 48.7 / 40.0 / 38.5 ps at SS / TT / FF | r32, 6cceaed |
+| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r32, 6cceaed |
+| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r32, 6cceaed |
+| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r32, 6cceaed |
+| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r32, 6cceaed |
 | Lane count | 1 to 3, nearest 50,000 placed cells | 1 (54,304 placed against 63,705 at 2) | r01, r02 at 96998bf |
-| Cells | about 50,000 placed, ceiling 100,000 | 50,696 synthesized, 60,288 placed after routing, of which 1,260 hold cells | r28, 72829e6 |
-| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um, held in the settings; cells and macros 15,714 um2, 62.9% of the core, after routing | r28, 72829e6 |
-| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r28, 72829e6 |
-| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r28, 72829e6 |
-| SLVT share | at most 25% of instances | 6.0% | r28, 72829e6 |
-| Power outside the macros, `make ir` (TT, 1x, workload window) | 13.0 mW or less (release 1.3's own goal) | 12.66 mW: clock tree 5.58, registers 2.38, other logic 4.69 (15.33 mW in r24) | r28, 72829e6 |
-| Power on the bench workload, sign-off | no target | 37.7 mW, estimate (40.4 mW in r24) | r28, 72829e6 |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.13%, VSS 1.25% at 1x; `make ir`: VDD 1.06%, VSS 1.25% at 1.25x (estimates) | r28, 72829e6 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r28, 72829e6 |
-| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 98.4%, branches 98.1% by the bench (99.1%, 98.6% with the MBIST fault run); mutants 28 of 30 and 19 of 20 (18 of 20 by the bench alone); gate-level runs pass | r28, 72829e6 |
-| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`), final netlist by sign-off | r28, 72829e6 |
+| Cells | about 50,000 placed, ceiling 100,000 | 50,696 synthesized, 60,185 placed after routing, of which 560 spares and 1,210 hold cells | r32, 6cceaed |
+| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um, held in the settings; cells and macros 15,691 um2, 62.8% of the core, after routing | r32, 6cceaed |
+| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r32, 6cceaed |
+| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r32, 6cceaed |
+| SLVT share | at most 25% of instances | 4.9% | r32, 6cceaed |
+| Spare cells | clusters on a regular grid about 20 um apart, every input tied, every output open | 40 clusters of 14 cells on a 20 um grid, 560 cells and 58.3 um2; the floorplan and scan check counts them and fails on a missing cluster or an open input | r32, 6cceaed |
+| Power outside the macros, `make ir` (TT, 1x, workload window) | no more than release 1.3's 12.66 mW and the spares' own 0.054 mW | 12.31 mW: clock tree 5.19, registers 2.45, other logic 4.66; spares 0.054 mW by `make power_groups` | r32, 6cceaed |
+| Power on the bench workload, sign-off | no target | 37.3 mW, estimate (37.7 mW in r28) | r32, 6cceaed |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.13%, VSS 1.25% at 1x; `make ir`: VDD 1.09%, VSS 1.25% at 1.25x (estimates) | r32, 6cceaed |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r32, 6cceaed |
+| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 99.1%, branches 98.6% with the MBIST fault run; mutants 28 of 30 and 19 of 20; gate-level runs pass | r32, 6cceaed |
+| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`, in CI), final netlist by sign-off | r32, 6cceaed |
 
-## Releases 1.5 and 1.6: spare cells and a metal-only ECO, not closed
+## Releases 1.5 and 1.6: spare cells and a metal-only ECO
 
-Release 1.5 was to add spare cells to the base and close it with every target held, and release 1.6 to make the drop
-counter clear at each read as a metal-only ECO on release 1.5's routed database, each signed off in its own
-configuration. The flow at HEAD builds both, and `make signoff` runs both configurations on them, but no clean-checkout
-`make signoff` of it has been run. The base with spares misses the own skew check at SS in all three attempts at its
-tree (r30a to r30d), so **release 1.3 stays the signed-off release** and neither 1.5 nor 1.6 has been released; no
-`signoff run --release` was made for either. The record is [runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst).
-Figures of r30e come from the layout that the flow of commit 99f1b41 built stage by stage (r30c's flow, run again),
-with synthesis to global placement taken from r28's build, whose inputs are the same, and from the own scripts,
-`make ir` and `make power_groups` on it.
+Release 1.5 adds spare cells to release 1.3's layout and closes it with every target held; release 1.6 makes the drop
+counter clear when the core takes its copy for the TAP, as a metal-only ECO on release 1.5's finished database, signed
+off in its own configuration (`signoff/ide_bridge_eco.toml`). Both come from one clean checkout of commit 6cceaed with
+an empty `build/` (run r32): `make signoff THREADS=8` (146 minutes), then `signoff run signoff/ide_bridge.toml
+--release` (47 minutes) and `signoff run signoff/ide_bridge_eco.toml --release` (48 minutes). The
+record is [runs/r31_releases_1_5_1_6.rst](runs/r31_releases_1_5_1_6.rst); the r30 attempts that led to it are in
+[runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst). r32's base and ECO layouts are byte-identical to those of
+the development run r31 (the same DEF sha256 at global placement, detailed placement, tree, route and finish, and for the
+ECO's finish).
 
-- Spares: 40 clusters of 14 LVT cells on a 20 um grid half a pitch off the core centre (2 INVx1, 2 NAND2x1, 2 NOR2x1,
-  AND2x2, OR2x2, XOR2x1, AO22x1, BUFx2, HB1xp67, SDFHx1, TIELOx1), 560 cells and 58.3 um2, inserted after global
-  placement, logic fixed and dont_touch, each cluster tied low by its own tie cell with every output open. The spare
-  flops are in the chains (16 of 1,034 or 1,035 flops) and clocked from their nearest register leaf. The floorplan and
-  scan check counts them by point and kind and fails on a missing cluster or an open input (`make check_spares_refuses`).
-- The ECO: [eco/](eco) holds the RTL, bench and design-file patches, and its configuration is
-  `signoff/ide_bridge_eco.toml`. On r30e the change was mapped onto 29 spares of 5 clusters (`scripts/eco_patch.py`),
-  the 49 changed nets were routed with the 61,012 others held as special wiring and spliced back, no cell was placed,
-  moved, sized or removed, and sign-off's frozen check passed (0 cells added, removed, resized or moved, 49 nets
-  rerouted; excerpt in [runs/r30e_eco_signoff.txt](runs/r30e_eco_signoff.txt)). But sign-off's equivalence check failed on
-  `u_merger.drop_count[0]`: the mapper's random vectors never met a saturated counter with a drop in the copy cycle,
-  and the value it chose for bit 0 ignores saturation. With vectors biased bus by bus, the mapper now finds no net or
-  AND of two nets for bit 0 and refuses the patch, so **the metal-only ECO is open**: bit 0 needs three literals
-  (`stage_store`, `stream_ready`, `core_rst`) from spares, which the mapper does not build yet, and `make metal_eco`
-  stops at the patch step.
+- `make signoff`: sign-off's run of the base gave **SIGNOFF PASS** (28 checks passed, record written), the ECO's gave
+  **SIGNOFF PASS** (29 checks passed, record written), every own script and refusal case passed on both layouts, and the target exited 0.
+- `signoff run signoff/ide_bridge.toml --release`: **SIGNOFF PASS**, 29 checks passed (record included); frozen, antenna, rebuilt, levels and faults have nothing to judge; the bench alone gives lines 98.4%, branches 98.1%, mutants 28 of 30 and 18 of 20.
+- `signoff run signoff/ide_bridge_eco.toml --release`: **SIGNOFF PASS**, 30 checks passed (frozen and record included); antenna, rebuilt, levels and faults have nothing to judge; the patched bench alone gives lines 98.4%, branches 98.3%, mutants 28 of 30 and 18 of 20.
+- Excerpts: [runs/r32_signoff.txt](runs/r32_signoff.txt) (base) and [runs/r32_eco_signoff.txt](runs/r32_eco_signoff.txt)
+  (ECO), each with its equivalence and frozen items.
 
-| Figure | r28, release 1.3 | r30e, base with spares | r30e, ECO layout |
+Signed off: **yes by sign-off**, both releases, with every own check passing on both layouts and `make signoff` ending without error.
+
+What changed from release 1.3:
+
+- Spares (release 1.5): `flow/spares.tcl` puts 40 clusters of 14 LVT cells on a 20 um grid half a pitch off the core
+  centre (2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1, BUFx2, HB1xp67, SDFHx1, TIELOx1), 560 cells and
+  58.3 um2, after global placement and before the chains are stitched; the logic is fixed and dont_touch, each cluster
+  tied low by its own tie cell with every output open. The spare flops are in the chains (16 of 1,034 or 1,035 flops)
+  and clocked from their nearest register leaf. The floorplan and scan check counts them by point and kind and fails on
+  a missing cluster or an open input (`make check_spares_refuses`, in CI).
+- Clock window trim (release 1.5): with the spares the trunk's k-means grouped the registers otherwise, and one tap's
+  window reached 31 ps because the builder hung some clock gates a buffer level deeper than others; the own skew check
+  read 51.5 ps at SS in r30e, and three attempts at the tree in r30 missed it. The ECO stage now sizes the tree buffers
+  and register clock gates on the paths of the registers outside a 25 ps band (`flow/clock_trim.tcl`): in r32 it sized
+  18 cells, and the check reads 41.2 ps.
+- The ECO (release 1.6): [eco/](eco) holds the RTL, bench and design-file patches. `scripts/eco_patch.py` finds the 16
+  changed counter registers between the two synthesized netlists and maps each new next state `S ? A : D` onto spares;
+  bit 0's value, `drop & !core_rst`, is the AND of three literals of its old cone, built as `NOR2(NAND2(a, b), INV(c))`
+  beside an AO22. 30 spares of 5 clusters took it; the 51 changed nets were routed with the 61,010 others held as special
+  wiring and spliced back (round 2, after the spares by two router violations were left out). No spare buffer or
+  delay cell was needed: hold on the counter is +55.5 ps or more, and sign-off's electrical check passes on the ECO
+  layout.
+
+| Figure | r28, release 1.3 | r32, release 1.5 (base with spares) | r32, release 1.6 (ECO layout) |
 |---|---|---|---|
-| Setup at SS, flow | +7.2 ps (sign-off +7.4) | +12.9 ps | +12.9 ps; counter +31.5 ps or more |
-| Hold at FF, flow | +4.2 ps | +4.1 ps | +4.1 ps; counter +54.5 ps or more |
-| Own skew SS / TT / FF (limit 47) | 44.7 / 34.8 / 29.9 ps | **51.5** / 36.8 / 29.5 ps | **51.5** / 36.8 / 29.5 ps |
-| Insertion delay at SS (limit 350) | 330.5 ps | 320.3 ps | 320.3 ps |
+| Setup at SS, sign-off | +7.4 ps | +12.9 ps | +13.0 ps; counter +32.0 ps or more (flow) |
+| Hold at FF, sign-off | +4.2 ps | +4.1 ps | +4.1 ps; counter +55.5 ps or more (flow) |
+| Own skew SS / TT / FF (limit 47) | 44.7 / 34.8 / 29.9 ps | 41.2 / 30.7 / 26.6 ps | 41.1 / 30.7 / 26.6 ps |
+| Insertion delay at SS (limit 350) | 330.5 ps | 317.4 ps | 317.4 ps |
 | Worst clock slew SS / TT / FF (limit 50) | 48.6 / 44.4 / 43.4 ps | 48.7 / 40.0 / 38.5 ps | 48.7 / 40.0 / 38.6 ps |
-| Hold cells | 1,260 | 1,211 | 1,211 |
-| Placed cells | 60,288 | 60,186, of which 560 spares | 60,186 |
-| SLVT share | 6.0% | 4.9% | 4.9% |
-| Power outside the macros, `make ir` | 12.66 mW (clock 5.58) | 12.30 mW (clock 5.18); spares 0.054 mW by `make power_groups` | not run |
+| Hold cells | 1,260 | 1,210 | 1,210 |
+| Placed cells | 60,288 | 60,185, of which 560 spares | 60,185, of which 30 spares now in use |
+| Utilization (cells and macros in the core) | 62.9% | 62.8% | 62.8% |
+| Power outside the macros, `make ir` | 12.66 mW (clock 5.58) | 12.31 mW (clock 5.19); spares 0.054 mW by `make power_groups` | not run |
+| Power on the workload, sign-off | 37.7 mW | 37.3 mW | 37.3 mW |
+| IR drop, sign-off at 1x | VDD 1.13%, VSS 1.25% | VDD 1.13%, VSS 1.25% | VDD 1.13%, VSS 1.25% |
 | IR drop at 1.25x, `make ir` | VDD 1.06%, VSS 1.25% | VDD 1.09%, VSS 1.25% | not run |
 | Scan shift, reset state | pass | pass | pass |
 
-Sign-off's whole run of the base with spares (r30e, `signoff run signoff/ide_bridge.toml`, not a release run) gives
-**SIGNOFF PASS**: 29 checks passed, setup +12.9 ps at SS and hold +4.1 ps at FF in every mode, port skew 14.1 ps,
-power 37.3 mW on the workload (37.7 in r28), IR drop VDD 1.13% and VSS 1.25% at 1x, and its figures within 2% of
-r28's in `runs/signoff.csv` (excerpt in [runs/r30e_signoff.txt](runs/r30e_signoff.txt)). Sign-off does not judge
-the own skew budget, which is the only target that r30e misses.
+The ECO's frozen figures (sign-off's frozen check against the saved release 1.5 database): 0 cells added, 0 removed,
+0 resized, 0 moved, 51 nets rerouted against the goal of 51 (the nets that the patch changes), and no change to the
+base layers, the clock tree, the ports, pins, pin order or outline. The power outside the macros fell by 0.35 mW
+rather than rose by the spares' 0.054 mW: the clock tree takes 0.39 mW less (5.19 against 5.58 mW), with 11 register
+taps in place of 12.
 
-Pictures of r30e: [the layout](runs/r30e_layout.png), [the clk tree by tap](runs/r30e_clock_tree.png), and
-[the ECO's changed nets](runs/r30e_eco.png) in green with the spares that it took in yellow and the free spares in
-cyan.
-
-The skew is lost in one tap's window: the spares change the detailed placement a little, the trunk's k-means, which
-does not settle, then groups the registers otherwise, and in r30e tap 3's window spans 30.9 ps because some of its
-registers sit one buffer level deeper behind a clock gate (r28's widest window was 25.7 ps). The power outside the
-macros fell by 0.36 mW, since the tree has 11 register taps in place of 12, and so rose by less than the spares' own
-0.054 mW.
-
-## Release 1.3
+## Release 1.3, before the spares
 
 Release 1.3 is commit 72829e6, built in run r28 from a clean checkout with an empty `build/`: `make signoff` (95 minutes
 at 12 threads), then `signoff run signoff/ide_bridge.toml --release` (59 minutes at 12 threads). The record is
@@ -117,8 +127,8 @@ layout only, outside that make signoff run.
 
 - `signoff run --release`: **SIGNOFF PASS**, 29 checks passed (record included); frozen, antenna, rebuilt, levels and
   faults have nothing to judge.
-- `make signoff`: sign-off's run gave **SIGNOFF PASS** (28 checks passed, its figures written to `runs/signoff.csv`), every
-  own script and every refusal case passed, and the target exited 0: skew 44.7 / 34.8 / 29.9 ps at SS / TT / FF against
+- `make signoff`: sign-off's run gave **SIGNOFF PASS** (28 checks passed, its figures written to `runs/signoff.csv`, whose
+  rows r32 has since replaced), every own script and every refusal case passed, and the target exited 0: skew 44.7 / 34.8 / 29.9 ps at SS / TT / FF against
   47 ps, no clock pin over 50 ps of slew, setup +7.4 ps at SS, hold +4.2 ps at FF, power 37.7 mW and IR drop 1.25%
   (estimates).
 
@@ -181,80 +191,60 @@ trials, which therefore have no power figure.
 
 ## Status
 
-Sign-off's whole run of the clean checkout r28 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge), its release run gives **SIGNOFF PASS** (29 checks, record included),
-and every own check of its layout passes. The pending list `signoff/pending` is empty. Release 1.3 stays the
-signed-off release. The flow at HEAD builds the base with spares and the ECO on it, which miss the own skew check at SS
-(r30e, above).
+Releases 1.5 and 1.6 are signed off from one clean checkout of 6cceaed (r32): `make signoff` exited 0 with both
+sign-off runs at **SIGNOFF PASS** (28 checks for the base, 29 for the ECO, figures recorded), and the release runs
+gave **SIGNOFF PASS** for both (29 checks for the base, 30 for the ECO). Every own check passes on both layouts. The pending list `signoff/pending` is empty. The commits
+after 6cceaed (357b65a and later) hold the run's record, pictures, excerpts and documents, and `make eco_picture`'s
+two extra pictures of the ECO layout (357b65a), which were drawn in r32's folder by that rule's commands during the run;
+none of them changes the flow's stages or checks.
 
 Closed:
 
-- Spare cells in the base, inserted, fixed, tied and counted by the floorplan and scan check, which fails on a missing
-  cluster and an open input (r30e).
-- The ECO's layout steps on r30e: 29 spares connected, 49 changed nets routed with every other net held and spliced
-  back, no cell placed, moved, sized or removed, sign-off's frozen check passing, setup and hold met in the flow, and
-  the scan shift and reset checks passing on that layout (its bit 0 is wrong, see Open).
+- Release 1.5, the base with spares: every target and own check held (table above), spares counted by the floorplan and
+  scan check, which fails on a missing cluster and an open input; own skew 41.2 ps at SS after the window trim (51.5 ps
+  in r30e).
+- Release 1.6, the metal-only ECO: bit 0 built from three literals, 30 spares, 51 nets rerouted with the others held,
+  sign-off's frozen check at 0 cells added, removed, resized or moved, equivalence with the patched copy proved, setup
+  and hold met, and the own clock, scan and reset checks passing on the ECO layout.
 - The ECO's bench patch: every base run, with the reset run also running the new cases under `+drops_clear` (drops
   and two reads, a drop in the copy cycle, saturation at 0xFFFF by real drops, a read with no drops, rst_n and
   jtag_trst_n in the crossing), each against the model, since sign-off allows twelve runs. Each case fails on the
-  unpatched RTL in the simulator. On the patched copy sign-off's design, bench, coverage and mutant checks pass in CI
-  (`make eco_bench` in `.ci/run` on 375ce30): lines 99.1%, branches 98.8%, mutants 28 of 30 and 19 of 20, the same
-  bars as the base, with the same three survivors outside the changed logic.
+  unpatched RTL in the simulator. In r32 sign-off's design, bench, coverage and mutant checks pass on the patched
+  copy: lines 99.1%, branches 98.8%, mutants 28 of 30 and 19 of 20, the same bars as the base, with the same three
+  survivors outside the changed logic. CI runs them too (`make eco_bench`).
 - Loose ends of 4aff1c0: the trial count of release 1.4, the commits after 72829e6, and the r29 variants kept as
   patches.
-- Power outside the macros at 12.66 mW against the goal of 13.0 mW, with every target held.
-- The clock-slew refusal case, and the whole `make signoff` target ending without error: every refusal case fails its check as it should (r28).
-- Hold at FF at or above the 3 ps repair margin: +4.2 ps in sign-off.
-- The outline held in the settings, the bump points checked against the grid, one meaning for each column of the runs
-  table, and the taps' shares written as they are.
+- Power outside the macros at 12.31 mW, below release 1.3's 12.66 mW, with the spares' 0.054 mW included.
+- Hold at FF at or above the 3 ps repair margin: +4.1 ps in sign-off.
 
 Open:
 
-- Release 1.5: the base with spares misses the own skew check at SS, 51.5 ps against 47 in r30e (and 52.1, 50.1, 51.4 ps
-  in r30a, r30b and r30d, with 57.7 and 60.6 ps of clock slew in r30b and r30d). What limits it: the trunk's k-means
-  regroups the registers when the placement moves a little, and a tap's window widens to 31 ps where some registers sit
-  a buffer level deeper behind a clock gate. Three attempts were made, so release 1.3 stays.
-- Release 1.6, the metal-only ECO: sign-off's equivalence check of r30e's ECO layout failed on
-  `u_merger.drop_count[0]`, whose patched value ignored saturation. The mapper, with vectors now biased bus by bus,
-  finds no net or AND of two nets of the layout for bit 0's new value and refuses the patch, so `make metal_eco`, and
-  with it `make signoff`, stops at the patch step. What it lacks: bit 0 needs `stage_store & !stream_ready &
-  !core_rst`, three literals from spares (for example two of a cluster's AND2 and AO22), which the mapper does not
-  build. The ECO configuration's run on r30e also failed its design check on a 13th bench run (fixed in 375ce30, whose
-  ECO bench passes in CI). The base is not closed either, and no `--release` run was made.
-- The ECO's patch is found by random simulation (4,096 vectors) and rests on sign-off's equivalence check for proof.
-  The mapper expresses only changes of the form S ? A : D over the layout's nets and refuses others. The bound of four
-  registers a cluster with one NAND2 and inverter pair comes from two trials (e1, e5) on one layout.
+- The own skew check reads 41.2 ps at SS against 47 ps after the trim; without it the base with spares read 51.5 ps
+  (r30e). The trim stops at its 25 ps band (derated) and rests on one layout: it was tried on r30e's route only.
+- The trunk's k-means prices do not settle, so the taps' shares are those of the last round (11 register taps, 1,219
+  to 2,015 registers a tap in r32), and small placement changes regroup the registers (r30).
+- The ECO's patch is found by random simulation (4,096 vectors biased bus by bus) and rests on sign-off's equivalence
+  check for proof; r30e's first patch of bit 0 passed the mapper's own simulation and failed that check. The mapper
+  expresses only changes of the form S ? A : D, with A the AND of up to three literals of the register's cone, and
+  refuses others. The bound of four registers a cluster with one NAND2 and inverter pair comes from two trials (e1, e5)
+  on one layout, and the ECO's first routing round leaves two violations among `spare_35`'s cells, which the second
+  round avoids.
 - The ECO bench never sees the copy cycle directly: the same-cycle drop is checked by sums over a burst of one drop a
   cycle, a copy taken while saturated in a burst is only bounded, and the TAP reset case releases jtag_trst_n with TMS
   low, as the base bench does. The reset run, with the new cases, takes about 10 s of the 40 s budget.
-- Hold cells: 1,260, against 952 in r24 and 665 in r21. By `make hold_ends` on r28, 407 pad paths into the line store's
-  macros, 432 the west inputs, 167 the scan inputs and 124 other register inputs, against 202, 653 and 95 in r24's
-  trace (runs/r25_power_recovery.rst). The growth after r24 is mostly on the line store's inputs, whose tap has an arm
-  of its own from the root. The two r24 fixes, run
-  through the own check on this tree, take the count to 870 and 893 but widen the skew over its limit (r29m, r29n), so
-  neither is in the flow. The cells take 0.02 mW.
-- The trunk's k-means prices do not settle, so the taps' shares are those of the last round (272 to 2,272 registers a
-  tap in r28), and larger gate copies (60 um and 96, 45 um and 72) left taps without registers. Taps of equal shares
-  were tried in r29 and not taken (above).
-- The own skew check reads 44.7 ps at SS against 47 ps, 2.3 ps of margin. No tree of release 1.4's trials did better at
-  all three corners.
-- Release 1.4's clock tree of equal shares (r29): not taken. Best figures, each from a different trial and none with
-  every pin's slew within 50 ps: skew 44.9 / 40.1 / 39.3 ps (r29g), insertion delay 280.2 ps (r29f), 746 hold cells
-  (r29b), worst clock slew 56.5 ps (r29c). What limits them: the builder's windows of 8 to 24 ps under each tap and a
-  level more under some taps than others; slew on the long and line-store-crossing wires of a three-level trunk, and
-  300 to 322 ps with four levels (r29j still 57.7 ps across the store); the east region of equal shares, 87 x 74 um
-  round the line store and the GHASH key macro. No power figure was taken for the trials.
+- Hold cells: 1,210, against 952 in r24 and 665 in r21. By `make hold_ends` on r32, 363 pad paths into the line store's
+  macros; the two r24 fixes, run through the own check on release 1.3's tree, widened the skew over its limit (r29m,
+  r29n), so neither is in the flow. The cells take 0.014 mW (`make power_groups`).
+- Release 1.4's clock tree of equal shares (r29): not taken (section above).
 - Surviving mutants 5, 7 and 105 (the MBIST start guard, numbered 106 before), each shown to change nothing at the
   ports in any run the specification allows ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)); the
   bench is locked for this release, so no test was added.
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
-- CI takes 60 minutes (`.ci/run` on a clean clone of 375ce30 with an empty home, passed, beside two sign-off runs;
-  the commits after it change the ECO mapper, the order inside `make signoff` and documents, none of which `make ci`
-  runs;
-  48 minutes on 4b8f499 alone before the ECO bench joined it), over the 20-minute aim, mostly in sign-off's bench and
-  mutant steps, which now run for the base and for the ECO's patched copy.
+- CI takes about 60 minutes (`.ci/run` on a clean clone of 375ce30 with an empty home, passed, beside two sign-off
+  runs; 53 minutes at stop 24 on 6514fa3), over the 20-minute aim, mostly in sign-off's bench and mutant steps, which
+  run for the base and for the ECO's patched copy.
 
 RTL freeze: the RTL was frozen at commit e9d02b3 with LANES = 1, which fixed the die at 230.04 x 115.02 um and the core at
 225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed three times, at 17d6066 (macro clock
