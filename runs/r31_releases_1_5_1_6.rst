@@ -81,7 +81,7 @@ On r30e's ECO start layout the patch routed in round 2, after round 1 left two v
 r32: the releases
 -----------------
 
-r32 is a clean clone of 6cceaed with ``../shared`` beside it and an empty ``build/``: ``make signoff THREADS=8``, from
+r32 is a clean clone of 6cceaed with an empty ``build/``: ``make signoff THREADS=8``, from
 synthesis to both sign-off runs, started at 15:32 and exited 0 at 17:58 (146 minutes), with only picture jobs beside
 it. Every stage's DEF that was compared (global placement, detailed placement, tree, route, finish, and the ECO's
 finish) has the same sha256 as r31's, so r31's figures are r32's.
