@@ -134,6 +134,7 @@ module ide_bridge #(
   logic                 mbist_active;
   logic                 mbist_unkey;
   logic [15:0]          drop_count;
+  logic                 drops_taken;
   logic [11:0]          bist_enable;
   logic                 bist_write;
   logic                 bist_read;
@@ -226,6 +227,7 @@ module ide_bridge #(
     .bist_grant          (bist_grant),
     .mbist_active        (mbist_active),
     .mbist_unkey         (mbist_unkey),
+    .drops_taken         (drops_taken),
     .drop_count          (drop_count)
   );
 
@@ -419,6 +421,7 @@ module ide_bridge #(
     .mbist_active  (mbist_active),
     .mbist_unkey   (mbist_unkey),
     .drop_count    (drop_count),
+    .drops_taken   (drops_taken),
     .bist_enable   (bist_enable),
     .bist_write    (bist_write),
     .bist_read     (bist_read),

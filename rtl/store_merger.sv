@@ -45,6 +45,7 @@ module store_merger (
   output logic         bist_grant,
   input  logic         mbist_active,
   input  logic         mbist_unkey,
+  input  logic         drops_taken,
   output logic [15:0]  drop_count
 );
 
@@ -526,9 +527,13 @@ module store_merger (
   assign port_stall = port_valid && !((stage_store && !store_wait) || packet_retire);
 
   // DROP COUNTER
+  // The count clears in the cycle in which the test unit takes its copy, and a drop in that cycle is the first of the
+  // new count.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       drop_count <= '0;
+    end else if (drops_taken) begin
+      drop_count <= {15'd0, drop};
     end else if (drop && drop_count != 16'hffff) begin
       drop_count <= drop_count + 16'd1;
     end

@@ -13,6 +13,7 @@ module test_unit (
   output logic        mbist_active,
   output logic        mbist_unkey,
   input  logic [15:0] drop_count,
+  output logic        drops_taken,
   output logic [11:0] bist_enable,
   output logic        bist_write,
   output logic        bist_read,
@@ -172,8 +173,11 @@ module test_unit (
     end
   end
 
+  // The copy loads in the first cycle of a request, and the drop counter clears in the same cycle.
+  assign drops_taken = drops_request_clk && !drops_ack;
+
   always_ff @(posedge clk) begin
-    if (drops_request_clk && !drops_ack) begin
+    if (drops_taken) begin
       drops_copy <= drop_count;
     end
   end

@@ -201,6 +201,66 @@ package ide_model_pkg;
     return beat;
   endfunction
 
+  // DROP COUNTER
+  // Drops are kept by the cycle in which the west port took them, oldest first. The core's copy for the TAP takes every
+  // drop before the copy's cycle and clears the count, so a drop in that cycle is the first of the new count. The count
+  // saturates at 0xFFFF, and a core reset clears it.
+  localparam int DROPS_MAX = 65535;
+
+  class DropCounter;
+    longint taken [$];    // cycles of the drops since the last copy or core reset
+    int total = 0;
+
+    function void clear();
+      taken.delete();
+    endfunction
+
+    function void add(longint cycle);
+      taken.push_back(cycle);
+      total++;
+    endfunction
+
+    function int count();
+      return taken.size() > DROPS_MAX ? DROPS_MAX : taken.size();
+    endfunction
+
+    function int count_to(longint at);
+      int found = 0;
+      foreach (taken[i])
+        if (taken[i] <= at)
+          found++;
+      return found > DROPS_MAX ? DROPS_MAX : found;
+    endfunction
+
+    function int count_after(longint at);
+      int found = 0;
+      foreach (taken[i])
+        if (taken[i] > at)
+          found++;
+      return found > DROPS_MAX ? DROPS_MAX : found;
+    endfunction
+
+    // A copy that read value below saturation took exactly the oldest value drops. A saturated copy takes every drop
+    // before its request and cannot place the later ones, whose number is returned.
+    function int copy(int value, longint request = 0);
+      if (value < DROPS_MAX) begin
+        repeat (value)
+          if (taken.size() > 0)
+            void'(taken.pop_front());
+        return 0;
+      end
+      while (taken.size() > 0 && taken[0] < request)
+        void'(taken.pop_front());
+      return taken.size();
+    endfunction
+
+    // A copy known to fall after every drop up to the given cycle and before every later one
+    function void copy_after(longint at);
+      while (taken.size() > 0 && taken[0] <= at)
+        void'(taken.pop_front());
+    endfunction
+  endclass
+
   // SELF-TEST
   // Known answers: FIPS 197 ("Advanced Encryption Standard"), Appendix C.3, and McGrew and Viega, "The Galois/Counter
   // Mode of Operation (GCM)", Appendix B, test case 14 (zero key, zero IV, one zero block).
