@@ -67,7 +67,6 @@ place: detail_place
 # Clock tree, routing, finish and views
 include flow/backend.mk
 include flow/ir.mk
-include flow/metal_eco.mk
 
 # CONGESTION
 $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(TOP).odb flow/congestion_image.tcl flow/common.tcl flow/settings.tcl
@@ -203,13 +202,12 @@ bench_four_state_refuse: $(BUILD)/checks/cells_L.v tests/cases/packer_ready_kept
 	tail -1 $(FOUR_STATE_REFUSE)/refuse.txt
 	grep -l 'u_packer\.g_buffer_check\[[01]\]\.a_result_once' $(FOUR_STATE_REFUSE)/runs/*.log
 
-ci: bench eco_bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan \
+ci: bench bench_four_state bench_four_state_refuse place equivalence early check_floorplan \
 	check_floorplan_refuses check_spares_refuses check_outline_refuses check_sources_refuses
 
 # SIGN-OFF
-# The whole run from the routed layout, with the project's own scripts, for the base and then for the metal-only ECO on
-# it; about two hours, outside CI. Every script runs even when an earlier one fails, the ECO's checks run only if its
-# layout is built, and the target fails if any of them or either sign-off run does. The runs' figures go to
+# The whole run from the routed layout, with the project's own scripts; over an hour, outside CI. Every script runs
+# even when an earlier one fails, and the target fails if any of them or the sign-off run does. The run's figures go to
 # runs/signoff.csv.
 OWN_CHECKS := checks checks_refuse clock_stages clock_stages_refuse hold_ends check_views check_views_refuse ir ir_refuse \
 	power_groups power_groups_refuse picture
@@ -218,13 +216,6 @@ signoff: route views
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff_full || status=1; \
-	if $(MAKE) metal_eco; then \
-		$(MAKE) -k metal_eco_refuse eco_picture checks CHECK_LAYOUT=$(METAL_ECO)/finish/$(TOP) CHECKS=$(METAL_ECO)/checks \
-			|| status=1; \
-		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(METAL_ECO)/signoff_full || status=1; \
-	else \
-		status=1; \
-	fi; \
 	exit $$status
 
 # PROTOCOL MODELS

@@ -73,6 +73,8 @@
       "+test=backpressure",
       "+test=reset +drops_clear",
       "+test=mbist",
+      "+test=tap_reset_run",
+      "+test=tap_reset_power",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

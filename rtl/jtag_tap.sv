@@ -8,6 +8,7 @@ module jtag_tap (
   output logic        mbist_start,    // Update-DR of MBIST_START
   output logic [11:0] mbist_mask,     // valid with mbist_start
   output logic        drops_select,   // Update-IR that loads DROPS
+  output logic        test_logic_reset, // the state is Test-Logic-Reset
   input  logic [15:0] status,
   input  logic [16:0] drops
 );
@@ -130,6 +131,7 @@ module jtag_tap (
   assign mbist_start = state == UPDATE_DR && instruction == MBIST_START;
   assign mbist_mask = data_shift[11:0];
   assign drops_select = state == UPDATE_IR && instruction_shift == DROPS;
+  assign test_logic_reset = state == TEST_LOGIC_RESET;
 
   // TEST DATA OUT
   assign shift_out = state == SHIFT_IR ? instruction_shift[0] : data_shift[0];

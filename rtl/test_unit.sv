@@ -26,6 +26,7 @@ module test_unit (
   logic        tap_start;
   logic [11:0] tap_mask;
   logic        tap_drops_select;
+  logic        tap_reset;
   logic [15:0] status;
   logic [16:0] drops;
 
@@ -63,6 +64,7 @@ module test_unit (
     .mbist_start  (tap_start),
     .mbist_mask   (tap_mask),
     .drops_select (tap_drops_select),
+    .test_logic_reset (tap_reset),
     .status       (status),
     .drops        (drops)
   );
@@ -102,6 +104,8 @@ module test_unit (
   // MBIST REQUEST AND RESULTS (TCK)
   // A start needs both busy and done seen low, because the two may fall a tck cycle apart. A start taken
   // while the core is in reset waits for the reset to end, and a request that the reset meets is aborted.
+  // Test-Logic-Reset, however reached, cancels a start still waiting for the core, as jtag_trst_n does; a request
+  // already passed to the core runs on and reports, and the held results stay.
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       start_pending <= 1'b0;
@@ -116,6 +120,8 @@ module test_unit (
       status_done <= 1'b0;
       status_aborted <= 1'b0;
       status_fail <= 12'd0;
+    end else if (start_pending && tap_reset) begin
+      start_pending <= 1'b0;
     end else if (start_pending && !core_reset_seen) begin
       start_pending <= 1'b0;
       start_request <= 1'b1;
@@ -130,6 +136,7 @@ module test_unit (
   end
 
   // DROP COUNT SNAPSHOT (TCK)
+  // Test-Logic-Reset cancels a copy asked for and not yet returned, and keeps the copy held.
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       drops_pending <= 1'b0;
@@ -139,6 +146,9 @@ module test_unit (
     end else if (tap_drops_select) begin
       drops_pending <= 1'b1;
       drops_valid <= 1'b0;
+    end else if (tap_reset) begin
+      drops_pending <= 1'b0;
+      drops_request <= 1'b0;
     end else if (drops_pending && !drops_request && !drops_ack_seen) begin
       drops_pending <= 1'b0;
       drops_request <= 1'b1;
