@@ -111,6 +111,18 @@ foreach entry $leaves {
     }
 }
 
+# A register clock gate is sized up the same way, within its Vt: an ICGx1 9 um from the BUFx16f that the builder hung
+# behind it gave that buffer 55.3 ps of slew at SS (r33).
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx(\d)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> size vt] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    while {$net ne "NULL" && $size < 5 && [load_slew $net] > $clock_split_slew} {
+        incr size
+        $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$vt]
+        puts "[$inst getName] sized up to ICGx${size}_ASAP7_75t_$vt for slew"
+    }
+}
+
 # A tap whose loads see more than clock_split_slew is sized up first, as far as the sizes go: the store tap's 105 um net
 # gave 52.4 ps at its far load (r25j).
 foreach tap $taps {
