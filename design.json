@@ -72,9 +72,7 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset +drops_clear",
-      "+test=mbist",
-      "+test=tap_reset_run",
-      "+test=tap_reset_power",
+      "+test=mbist +tap_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -138,13 +138,31 @@ module ide_bridge_tb;
     end
   end
 
+  // jtag_tck runs at 50 MHz unless a run sets another period. The edge times are kept for the reset edges.
+  longint tck_half_ps = 10000;
+  longint tck_edge_ps = -6700;
+  longint tck_next_ps = 3300;
+
   initial begin
     #3.3;
     forever begin
-      #10.0;
+      tck_edge_ps = now_ps();
+      tck_next_ps = tck_edge_ps + tck_half_ps;
+      #(tck_half_ps / 1000.0);
       jtag_tck = ~jtag_tck;
     end
   end
+
+  // The new period starts with the next low phase.
+  task automatic set_tck_period(real period);
+    @(posedge jtag_tck);
+    #(1.0);
+    tck_half_ps = longint'(period * 500.0);
+  endtask
+
+  function automatic real tck_period_ns();
+    return tck_half_ps / 500.0;
+  endfunction
 
   // RESET TRACKING
   // Edges are counted from the assertion and release of rst_n. Ports must be low from the third edge after the fall
@@ -749,6 +767,21 @@ module ide_bridge_tb;
     end
   end
 
+  // WEST STALLS
+  // The longest wait of an offered transfer since the count was last cleared. A KEY holds the port for about 50
+  // cycles, an MBIST run on every macro for about 1,350.
+  longint west_wait = 0;
+  longint west_wait_longest = 0;
+
+  always @(posedge clk) begin
+    if (west_valid && !west_ready && !in_reset()) begin
+      west_wait++;
+      if (west_wait > west_wait_longest)
+        west_wait_longest = west_wait;
+    end else begin
+      west_wait = 0;
+    end
+  end
 
   // TEST ACCESS PORT
   event tap_update;
@@ -1003,9 +1036,8 @@ module ide_bridge_tb;
   // Reset edges are kept 30 ps away from every clock edge, so the bench and the design never race on which came first.
   function automatic bit near_edge(longint at_ps);
     longint phase = at_ps % period_ps;
-    longint tck_phase = (at_ps + 10000 - 3300) % 10000;
     return phase < 30 || phase > period_ps - 30 || (phase > period_ps - high_ps - 30 && phase < period_ps - high_ps + 30)
-           || tck_phase < 30 || tck_phase > 10000 - 30;
+           || at_ps - tck_edge_ps < 30 || tck_next_ps - at_ps < 30;
   endfunction
 
   task automatic away_from_edges();
@@ -1706,21 +1738,24 @@ module ide_bridge_tb;
       rekey_all();
   endtask
 
-  // DROPS selected in the jtag_tck cycle in which rst_n rises, after another instruction was selected during the reset.
-  // rst_n rises 5 ns into Update-IR, before the falling edge at which DROPS takes effect, and the copy must be valid at the
-  // earliest capture that the wait of 8 jtag_tck cycles allows.
-  task automatic drops_after_reset(bit [3:0] other);
+  // DROPS selected in the jtag_tck cycle in which rst_n rises, after another instruction was selected during the reset,
+  // or DROPS itself and then a TMS reset, which cancels that copy. rst_n rises 5 ns into Update-IR, before the falling
+  // edge at which DROPS takes effect, and the copy must be valid at the earliest capture that the wait of 8 jtag_tck
+  // cycles allows.
+  task automatic drops_after_reset(bit [3:0] other, bit tms_reset = 0);
     bit [3:0] ir;
     bit [63:0] captured;
     flush();
     away_from_edges();
     rst_n = 0;
     tap_instruction(other);
+    if (tms_reset)
+      tap_reset_by_tms();
     fork
       tap_ir(IR_DROPS, ir);
       begin
         @(tap_before_update);
-        #(15.0);
+        #(tck_half_ps / 1000.0 + 5.0);
         away_from_edges();
         release_rst();
       end
@@ -1728,8 +1763,8 @@ module ide_bridge_tb;
     tap_idle(4);
     tap_dr(17, 0, captured);
     if (captured[16:0] != {1'b1, 16'(drop_model.count())})
-      fail($sformatf("DROPS selected as rst_n rose, after instruction %b: read %h, expected valid and %0d", other,
-                     captured[16:0], drop_model.count()));
+      fail($sformatf("DROPS selected as rst_n rose, after instruction %b%s: read %h, expected valid and %0d", other,
+                     tms_reset ? " and a TMS reset" : "", captured[16:0], drop_model.count()));
     take_copy(int'(captured[15:0]), tap_update_cycle);
     wait_reset_done();
     rekey_all_after_reset();
@@ -2405,6 +2440,272 @@ module ide_bridge_tb;
     $display("drops_clear: %0d cycles after the run's own test", cycle - first_cycle);
   endtask
 
+  // RUN: TAP RESET RUN
+  // A start taken while rst_n holds the core in reset waits for the reset to end. Test-Logic-Reset reached with
+  // jtag_tms before then cancels it, so the streams keyed after the reset keep their keys.
+  localparam longint RUN_STALL_CYCLES = 500;   // above any KEY wait, below a run
+
+  // Keyed streams carry traffic, the west goes quiet, then rst_n falls and stays low.
+  task automatic traffic_then_reset();
+    setup_streams();
+    random_traffic(300 + below(300));
+    west_drain();
+    away_from_edges();
+    rst_n = 0;
+    tap_idle(4);
+  endtask
+
+  task automatic check_start_pending(string where);
+    bit [15:0] status;
+    read_status(status);
+    if (status != 16'h0002)
+      fail($sformatf("%s: status %h after a start during rst_n, expected busy alone", where, status));
+  endtask
+
+  // After a cancelled start: every line left east under the keys given after the reset, the west never waited as
+  // long as a run, the drops are the model's and STATUS is clear.
+  task automatic check_no_run(string where);
+    bit [15:0] status;
+    flush();
+    if (west_wait_longest > RUN_STALL_CYCLES)
+      fail($sformatf("%s: a transfer waited %0d cycles at the west port after the reset, as for an MBIST run", where,
+                     west_wait_longest));
+    check_drops();
+    read_status(status);
+    if (status != 16'h0000)
+      fail($sformatf("%s: status %h at the end, expected 0000: Test-Logic-Reset must cancel the start", where, status));
+  endtask
+
+  // A failed case leaves the bridge and the model apart, so a core reset joins them again before the checks that follow.
+  task automatic stop_after_failure(string name);
+    $display("%s: no more cases of this kind after the one that failed", name);
+    pulse_rst(RST_MIN_NS);
+    wait_reset_done();
+  endtask
+
+  task automatic tap_reset_run_period();
+    bit [15:0] status;
+    longint released;
+    string where = $sformatf("jtag_tck %.2f ns", tck_period_ns());
+
+    // Control: with no TAP reset the start runs once the core leaves reset, and its results stay through a TMS reset
+    traffic_then_reset();
+    mbist_start(12'hfff);
+    check_start_pending(where);
+    tap_idle(6);
+    away_from_edges();
+    release_rst();
+    wait_reset_done();
+    model_mbist();
+    wait_mbist_done(100000, status);
+    if (status != 16'h0001)
+      fail($sformatf("%s: start taken during rst_n with no TAP reset: status %h, expected done and no fail", where,
+                     status));
+    tap_reset_by_tms();
+    read_status(status);
+    if (status != 16'h0001)
+      fail($sformatf("%s: status %h after a TMS reset, expected the held 0001", where, status));
+
+    // The same start with a TMS reset before rst_n rises, then keys every 49 cycles and a line on each stream. The
+    // start clears the held 0001, so STATUS at the end tells a cancelled start from one never taken.
+    traffic_then_reset();
+    mbist_start(12'hfff);
+    tap_reset_by_tms();
+    away_from_edges();
+    release_rst();
+    wait_reset_done();
+    west_wait_longest = 0;
+    @(posedge clk);
+    released = cycle;
+    fork
+      begin
+        for (int s = 0; s < 8; s++) begin
+          while (cycle < released + 49 * s)
+            @(posedge clk);
+          send_key(3'(s));
+          void'(send_config(OP_ENABLE, 3'(s), 1));
+        end
+      end
+      begin
+        read_status(status);
+        if (status != 16'h0000)
+          fail($sformatf("%s: status %h just after the reset, expected 0000: Test-Logic-Reset must cancel the start",
+                         where, status));
+      end
+    join
+    while (cycle < released + 3000)
+      @(posedge clk);
+    for (int s = 0; s < 8; s++)
+      send_line(3'(s), 46'(random64()));
+    check_no_run(where);
+
+    // A start that the core has taken runs on through a TMS reset and reports
+    mbist_start(12'hfff);
+    model_mbist();
+    tap_reset_by_tms();
+    wait_mbist_idle(100000, status);
+    if (status != 16'h0001)
+      fail($sformatf("%s: run taken before a TMS reset: status %h at its end, expected done and no fail", where, status));
+    rekey_all();
+  endtask
+
+  task automatic test_tap_reset_run();
+    real periods [4];
+    periods[0] = 47.0;
+    for (int i = 1; i < 4; i++)
+      periods[i] = 20.0 + below(8001) / 100.0;
+    foreach (periods[i]) begin
+      int errors_before = errors;
+      set_tck_period(periods[i]);
+      $display("tap_reset_run: jtag_tck period %.2f ns", tck_period_ns());
+      tap_reset_run_period();
+      if (errors > errors_before) begin
+        set_tck_period(20.0);
+        stop_after_failure("tap_reset_run");
+        break;
+      end
+    end
+    set_tck_period(20.0);
+  endtask
+
+  // RUN: TAP RESET POWER
+  // Power-up as the ports can show it: jtag_trst_n stays high, a start is pending while rst_n is low, jtag_tms rises
+  // in some TAP state and stays high, and rst_n rises at or after its minimum length from that moment.
+  function automatic string power_state_name(int state);
+    case (state)
+      0: return "Update-DR";
+      1: return "Run-Test/Idle";
+      2: return "Pause-DR";
+      default: return "Shift-IR";
+    endcase
+  endfunction
+
+  // With rst_n low, takes a start and leaves the TAP in the given state. A scan that stops in Update-DR has its start
+  // taken on the next edge. In Shift-IR three bits of DROPS are in and the fourth, a zero, enters on the first edge
+  // with jtag_tms high, so the Update-IR on the way asks for a copy.
+  task automatic pending_start_in(int state);
+    bit tdo;
+    if (state == 0) begin
+      tap_instruction(IR_MBIST_START);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 12; i++)
+        tap_step(i == 11, 1, tdo);
+      tap_step(1, 0, tdo);
+      return;
+    end
+    mbist_start(12'hfff);
+    check_start_pending(power_state_name(state));
+    if (state == 2) begin
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      repeat (6)
+        tap_step(0, 1, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+    end else if (state == 3) begin
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      for (int i = 0; i < 3; i++)
+        tap_step(0, IR_DROPS[i], tdo);
+    end
+  endtask
+
+  task automatic power_up_case(int state, real length_ns);
+    real wait_ns;
+    string where = $sformatf("from %s, jtag_tck %.2f ns, rst_n %.2f ns after power-up", power_state_name(state),
+                             tck_period_ns(), length_ns);
+    away_from_edges();
+    rst_n = 0;
+    tap_idle(4);
+    pending_start_in(state);
+
+    // Power-up: jtag_tms rises at a random point of the low phase and stays high. Update-DR has it high already, and
+    // the state is left on the next rising edge either way.
+    wait_ns = (100 + below(int'(tck_half_ps - 300))) / 1000.0;
+    @(negedge jtag_tck);
+    #(wait_ns);
+    jtag_tms = 1;
+    jtag_tdi = 0;
+    #(length_ns);
+    away_from_edges();
+    release_rst();
+    wait_reset_done();
+
+    // Keys right after the reset, drops while one stream is disabled, then stores
+    west_wait_longest = 0;
+    setup_streams();
+    void'(send_config(OP_ENABLE, DROP_STREAM, 0));
+    void'(send_drops(1 + below(6)));
+    void'(send_config(OP_ENABLE, DROP_STREAM, 1));
+    for (int s = 0; s < 8; s++)
+      send_line(3'(s), 46'(random64()));
+    for (int i = 0; i < 8; i++)
+      void'(send_store(3'(below(8)), 46'(random64()), 1'(below(2)), random256(), random_byte_en()));
+    check_no_run(where);
+  endtask
+
+  task automatic test_tap_reset_power();
+    bit [15:0] status;
+    real periods [4] = '{20.0, 47.0, 100.0, 0.0};
+    bit failed = 0;
+
+    // Control: the scan that stops in Update-DR takes a start that runs once the core leaves reset
+    away_from_edges();
+    rst_n = 0;
+    tap_idle(4);
+    pending_start_in(0);
+    tap_idle(4);
+    check_start_pending("control");
+    away_from_edges();
+    release_rst();
+    wait_reset_done();
+    model_mbist();
+    wait_mbist_done(100000, status);
+    if (status != 16'h0001)
+      fail($sformatf("control: a start from a scan that stops in Update-DR: status %h, expected done and no fail",
+                     status));
+
+    // Minimum length, a length within the next jtag_tck cycle, one after Test-Logic-Reset from any state, a long one
+    for (int length_index = 0; length_index < 4 && !failed; length_index++)
+      for (int state = 0; state < 4 && !failed; state++) begin
+        int errors_before = errors;
+        real period = periods[(length_index + state) % 4];
+        real cycles;
+        real length_ns;
+        if (period == 0.0)
+          period = 20.0 + below(8001) / 100.0;
+        case (length_index)
+          0: cycles = 3.0;
+          1: cycles = 3.0 + below(100) / 100.0;
+          2: cycles = 5.0 + below(100) / 100.0;
+          default: cycles = 12.0;
+        endcase
+        set_tck_period(period);
+        length_ns = cycles * tck_period_ns();
+        if (length_ns < 4.0 * period_ns)
+          length_ns = 4.0 * period_ns;
+        $display("tap_reset_power: from %s, jtag_tck period %.2f ns, rst_n released %.2f jtag_tck cycles after power-up",
+                 power_state_name(state), tck_period_ns(), cycles);
+        power_up_case(state, length_ns);
+        failed = errors > errors_before;
+      end
+    set_tck_period(20.0);
+    if (failed)
+      stop_after_failure("tap_reset_power");
+
+    // DROPS asked for in reset, then a TMS reset: a read selected as rst_n rises must be valid at its earliest capture,
+    // which a copy still owed to the cancelled request would delay
+    for (int i = 0; i < 4; i++) begin
+      set_tck_period(i == 0 ? 20.0 : 20.0 + below(8001) / 100.0);
+      drops_after_reset(IR_DROPS, 1);
+    end
+    set_tck_period(20.0);
+  endtask
+
   // MAIN
   initial begin
     bit [16:0] value;
@@ -2437,11 +2738,17 @@ module ide_bridge_tb;
       "reset": test_reset();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
+      "tap_reset_run": test_tap_reset_run();
+      "tap_reset_power": test_tap_reset_power();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if ($test$plusargs("drops_clear"))
       test_drops();
+    if ($test$plusargs("tap_reset")) begin
+      test_tap_reset_run();
+      test_tap_reset_power();
+    end
 
     // Closing checks: nothing left behind, and the drop counter agrees
     flush();
