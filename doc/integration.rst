@@ -8,40 +8,8 @@ ports and their behaviour are specified in ``interface.rst``, and the structure 
 
 .. image:: ../runs/layout.png
 
-The picture is drawn by ``make picture`` from the routed layout of run r32 (release 1.5). Figures that depend on the layout are
-collected under `Fixes in metal
---------------
-
-From release 1.5 the layout holds 40 clusters of spare cells on a 20 um grid, listed in ``build/spares/spares.rpt``
-with their points. Each cluster has two inverters, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an AO22, a buffer,
-an HB1 delay cell, a scan flop and a tie-low cell, all LVT, named ``spare_NN_KIND_I``. Every logic input is on the
-cluster's tie net ``spare_NN_low`` and every logic output is open. The flop is in a scan chain, clocked from its
-nearest register leaf, with its data input tied low.
-
-A later fix in metal is made as release 1.6 is:
-
-- The RTL and bench changes are patches in ``eco/``, which ``make eco_sources`` applies to a copy of the released
-  sources. ``make eco_synth`` synthesizes the copy.
-- ``scripts/eco_patch.py`` compares the two synthesized netlists by simulation, finds the registers whose next state
-  changed, and expresses each new next state over the layout's nets as ``S ? A : D``, with ``S`` one net or its
-  complement and ``A`` a constant, a net, or the AND of up to three literals of the register's old next-state cone.
-  It maps each onto free spares of the nearest clusters (an AO22 for the select, and beside it an AND2, NOR2, NAND2,
-  OR2 or inverter for the literals) and writes the netlist edits as odb commands. It refuses any change outside that
-  form, and a change that it cannot express so needs cells added, with every start cell kept in place.
-- ``flow/metal_eco.tcl`` applies the edits to a copy of the finished database. No cell is placed, moved, sized or
-  removed, fillers included.
-- The changed nets are routed alone, with every other net held as special wiring (``scripts/eco_held_def.py`` and
-  ``flow/eco_route.tcl``), and their wiring is spliced into the layout. Spares beside any violation that the router
-  leaves are left out and the patch is mapped again.
-- ``signoff/ide_bridge_eco.toml`` signs the result off against the patched netlist, with a ``[frozen]`` table that
-  keeps the base layers, the clock tree, the ports, pins, pin order and outline.
-
-A cluster can serve four registers at most, and only one of them through a NAND2 and an inverter side by side, since
-two such pairs in one cluster left pins that the router could not reach. Release 1.6 took 30 of the 480 logic spares,
-in 5 of the 40 clusters, at x = 182 to 206 um and y = 67 to 108 um beside the counter; the other 35 clusters and the spare flops are
-untouched.
-
-Figures of the current layout`_ and name the run that gave them.
+The picture is drawn by ``make picture`` from the routed layout of run r35 (release 1.7). Figures that depend on the layout are
+collected under `Figures of the current layout`_ and name the run that gave them.
 
 Outline and pins
 ----------------
@@ -175,8 +143,11 @@ Both clocks must run while ``rst_n`` is low, because the core uses a synchronous
 through a synchronizer. The resets need no order. Each one alone leaves the crossings between the clocks consistent, and
 the testbench applies each alone and both together. ``west_ready`` and ``east_valid`` stay low from the second ``clk``
 edge after ``rst_n`` falls until the fourth edge after it rises. After reset all streams are disabled and unkeyed, so
-stores are dropped (and counted) until the transaction layer has sent ENABLE and KEY for their stream. In ``test_mode``
-the synchronizer is bypassed, and ``rst_n`` resets the core directly from the pin.
+stores are dropped (and counted) until the transaction layer has sent ENABLE and KEY for their stream. Every counter is
+then 0 as well, so a stream must get a key that it has not used before, or a COUNTER beyond every value used under its
+key, before it carries data. Loading the same key again would repeat every IV used before the reset, which NIST SP
+800-38D, section 8, forbids under one key. In ``test_mode`` the synchronizer is bypassed, and ``rst_n`` resets the core
+directly from the pin.
 
 Test access
 -----------
@@ -186,9 +157,10 @@ Test access
   instructions are listed in ``interface.rst``.
 - MBIST is started and read through the TAP. A run first empties the block, then tests the named macros at ``clk``
   speed, and leaves all streams unkeyed.
-- The core's registers form 16 scan chains of equal length, ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` high with
-  ``scan_en`` high shifts them at 100 MHz (``clk`` at 10 ns), and ``test_mode`` high with ``scan_en`` low captures at
-  the functional period. The clock gates take ``scan_en`` as their test enable.
+- The core's registers form 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one
+  (1,035 or 1,036 flops in release 1.7, spare flops included). ``test_mode`` high with ``scan_en`` high shifts them at
+  100 MHz (``clk`` at 10 ns), and ``test_mode`` high with ``scan_en`` low captures at the functional period. The clock
+  gates take ``scan_en`` as their test enable.
 - ASAP7's scan flop has only an inverting output, so a chain may invert. ``make checks`` writes each chain's length and
   polarity from the final layout to ``build/checks/chains.txt`` and shifts each chain in simulation.
 - The reset synchronizer and the TAP are outside the chains. ``test_mode`` and ``scan_en`` must be low in functional
@@ -211,12 +183,44 @@ The kit also gives them only a typical timing view and no characterized power:
 - Power counts 1.2 mW per 64x64, 1.6 mW per 128x64 and 3.5 mW per 64x256 macro at full rate, the specification's
   figures. The block's power and IR drop are therefore estimates.
 
+Fixes in metal
+--------------
+
+The layout holds 42 clusters of spare cells on a 20 um grid, listed in ``build/spares/spares.rpt`` with their points,
+and all of them are free. Each cluster has two inverters, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an AO22, a
+buffer, an HB1 delay cell, a scan flop and a tie-low cell, all LVT, named ``spare_NN_KIND_I``. Every logic input is on
+the cluster's tie net ``spare_NN_low`` and every logic output is open. The flop is in a scan chain, clocked from its
+nearest register leaf, with its data input tied low.
+
+The scripts of a fix in metal are kept outside the build. They run at commit 80d5198, where they make release 1.6 on
+release 1.5's layout, and take these steps:
+
+- The RTL and bench changes are patches in ``eco/``, which ``make eco_sources`` applies to a copy of the released
+  sources. ``make eco_synth`` synthesizes the copy.
+- ``scripts/eco_patch.py`` compares the two synthesized netlists by simulation, finds the registers whose next state
+  changed, and expresses each new next state over the layout's nets as ``S ? A : D``, with ``S`` one net or its
+  complement and ``A`` a constant, a net, or the AND of up to three literals of the register's old next-state cone.
+  It maps each onto free spares of the nearest clusters (an AO22 for the select, and beside it an AND2, NOR2, NAND2,
+  OR2 or inverter for the literals) and writes the netlist edits as odb commands. It refuses any change outside that
+  form.
+- ``flow/metal_eco.tcl`` applies the edits to a copy of the finished database. No cell is placed, moved, sized or
+  removed, fillers included.
+- The changed nets are routed alone, with every other net held as special wiring (``scripts/eco_held_def.py`` and
+  ``flow/eco_route.tcl``), and their wiring is spliced into the layout. Spares beside any violation that the router
+  leaves are left out and the patch is mapped again.
+- ``signoff/ide_bridge_eco.toml`` signs the result off against the patched netlist, with a ``[frozen]`` table that
+  keeps the base layers, the clock tree, the ports, pins, pin order and outline.
+
+A cluster can serve four registers at most, and only one of them through a NAND2 and an inverter side by side, since
+two such pairs in one cluster left pins that the router could not reach.
+
 Views
 -----
 
 ``make route`` builds the layout to GDS, and ``make views`` writes the hand-off views from its final database into
-``build/views/``. ``make check_views`` reads them back and compares pin names, directions, edges, layers and offsets
-across all of them.
+``build/views/``. They are the views of release 1.7, the delivered layout. ``make check_views`` reads them back and
+compares pin names, directions, edges, layers and offsets across all of them. ``make signoff`` builds and checks them
+with the rest.
 
 ======================= ============================ ============================================================
 View                    File                         Serves

@@ -71,6 +71,7 @@ Opcode Name      Argument                      Effect
 0x3    COUNTER   ``west_data[63:0]``           Drains, then sets the stream's next invocation counter.
 0x4    FENCE     none                          Closes every open line of the stream, oldest first, one a cycle.
 0x5    TIMEOUT   ``west_data[15:0]``           Sets the line timeout for every stream, in clk cycles. 0 turns it off.
+                                               The new value applies at once to every open line, counted from its open.
 others           none                          Accepted and ignored.
 ====== ========= ============================= ==========================================================================
 
@@ -79,7 +80,8 @@ left anywhere in the bridge: the line queue, the keystream engine, GHASH, the pa
 Only then is the change made. For KEY, the bridge then expands the key and computes H, which takes about 50 cycles. No transfer
 that follows a configuration packet takes effect before that packet has completed, so a store that follows a KEY packet in the next
 transfer is merged under the new key and is not dropped. While a packet waits, ``west_ready`` stays low once the port register is
-full. Line timeouts do not fire during a drain; a line whose timeout runs out then closes after the packet completes.
+full. Line timeouts do not fire during a FENCE or a drain. A line whose timeout runs out then closes after the packet
+completes.
 
 After reset every stream is disabled and unkeyed, every counter is 0, and the timeout is 256 cycles.
 
@@ -87,7 +89,7 @@ Stores and lines
 ~~~~~~~~~~~~~~~~
 
 A store is merged only if its stream is enabled and keyed. A store to any other stream is dropped and counted in the drop
-counter (16 bits, saturating, readable through the TAP, and cleared by each read in release 1.6), whatever its byte
+counter (16 bits, saturating, readable through the TAP, and cleared when the core takes its copy), whatever its byte
 enables. A store with no byte enabled to an enabled
 and keyed stream is accepted and has no effect.
 
@@ -103,7 +105,8 @@ it in the next cycle already finds it. A line closes:
 Each line closes in exactly one cycle, the close cycle, and the bridge decides at most one close a cycle. A store that arrives
 after the close cycle of a line opens a new line with the same address. When a store and the timeout meet on one line in one
 cycle, either may win: the store is merged into the old line or opens a new one, and both outcomes are correct.
-The bridge holds 64 lines in all (open, queued and in flight). A store that needs a new line while all 64 are in use waits.
+The bridge has 64 line slots. A line holds one from its open until the packer reads it, and a store that needs a new line
+while no slot is free waits.
 
 At its close the line takes its stream's invocation counter, and the counter is incremented by one, modulo 2 to the 64. Lines
 leave the east port in the order of their close cycles, over all streams. So each stream's lines leave in counter order, a fenced
@@ -174,16 +177,18 @@ more ``clk`` registers before it resets the core and gates ``west_ready`` and ``
 reset clears every line, open or in flight, the queue, the engine, the packer, the stream enables, keys, counters, the timeout
 and the drop counter. In ``test_mode`` the synchronizer is bypassed.
 
-``jtag_trst_n`` resets the TAP to Test-Logic-Reset and clears its instruction, its MBIST request and its held results. It does
-not touch the core. It must be released while ``jtag_tms`` is high or ``jtag_tck`` is stopped, because it clears the TAP
-without a synchronizer.
+``jtag_trst_n`` resets the TAP to Test-Logic-Reset and clears its instruction, its MBIST and DROPS requests and its held
+results, while Test-Logic-Reset reached with ``jtag_tms`` (five ``jtag_tck`` edges with it high, from any state) loads IDCODE,
+cancels an MBIST start still waiting for the core's reset to end and a DROPS copy not yet returned, and keeps the held results.
+Either way a run that the core has taken goes on to its end, and neither touches the core. ``jtag_trst_n`` must be released
+while ``jtag_tms`` is high or ``jtag_tck`` is stopped, because it clears the TAP without a synchronizer.
 
 Each reset alone leaves the crossings between the two clocks consistent:
 
 - rst_n alone during an MBIST run stops the run. The TAP sees the core reset through a synchronizer, drops its request and
   reports the run as aborted. A request pending in the TAP when rst_n falls does not start a run when rst_n rises.
-- jtag_trst_n alone during an MBIST run lets the run finish. Its results are discarded, and the core behaves as after any MBIST
-  run.
+- jtag_trst_n alone during an MBIST run lets the run finish. Its results are discarded, busy reads 1 until the run has ended,
+  and the core behaves as after any MBIST run.
 
 Minimum reset lengths: ``rst_n`` low for at least 4 ``clk`` cycles and 3 ``jtag_tck`` cycles (60 ns at 50 MHz), so that the core
 pipeline, the port gating and the TAP's synchronizer all see it. ``jtag_trst_n`` low for at least 1 ``jtag_tck`` cycle and 4
@@ -198,7 +203,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures ``
 Instruction Code   DR length Use
 =========== ====== ========= ===============================================================================
 IDCODE      0001   32        reads ``0x10DE_B001``; selected after reset
-MBIST_START 0010   12        Update-DR starts an MBIST run on the macros whose bits are set (see below)
+MBIST_START 0010   12        captures zeros. Update-DR starts an MBIST run on the macros whose bits are set
 STATUS      0011   16        reads the MBIST status
 DROPS       0100   17        reads the drop counter
 BYPASS      1111   1         bypass; so do all other codes
@@ -210,34 +215,34 @@ MBIST_START: the 12 bits shifted in name the macros to test (a run with no bit s
 until the core takes it. The core stops taking west transfers, closes every open line and waits until the bridge is empty, as a
 drain does, runs a March C- test at ``clk`` speed on the named macros, and reports done with one fail bit per macro. After a run,
 every stream is unkeyed and must be keyed again, because the march overwrites round keys, hash subkeys and lines. Stream enables
-and counters are kept. A start while a run is pending or running is ignored. A start taken while rst_n holds the core in
-reset stays pending and runs once the core leaves reset.
+and counters are kept. A start while busy reads 1 is ignored. A start taken while rst_n holds the core in reset stays pending
+and runs once the core leaves reset, unless the TAP reaches Test-Logic-Reset first.
 
-STATUS captures, from bit 0: ``done`` (the last run finished), ``busy`` (a request is pending or running), ``aborted`` (the last
-run was stopped by rst_n), one zero bit, then ``fail[11:0]`` in bits 15:4. Results stay until the next start or jtag_trst_n.
+The core starts a run only between transfers, or while a configuration packet is closing its stream's lines, in which case
+the run's own drain closes the remaining open lines of every stream, oldest first, and the packet completes after the run (a
+KEY then leaves its stream keyed). A packet that waits for the bridge to empty or loads a key completes before the run starts.
 
-DROPS: selecting the instruction (Update-IR) asks the core for a copy of the drop counter. Capture-DR reads ``count[15:0]`` in bits
-15:0 and a valid bit in bit 16, which is set once the copy has arrived. Wait at least 8 ``jtag_tck`` cycles after Update-IR
-(Update-IR to Capture-DR), counted from the rise of rst_n if the core is in reset at Update-IR.
+STATUS captures, from bit 0: ``done`` (the last run finished), ``busy`` (a start is pending or a run has not ended),
+``aborted`` (the last run was stopped by rst_n), one zero bit, then ``fail[11:0]`` in bits 15:4. A run stopped by rst_n leaves
+``done`` clear (0x0004). ``busy`` stays set until the core's run has ended, also after jtag_trst_n, and a run has ended once
+``busy`` reads 0. At the end of a run ``done`` is set a few ``jtag_tck`` cycles before ``busy`` clears, so STATUS reads 0x0003
+for that time. Results stay until the next start or jtag_trst_n.
 
-The drop counter differs between the two releases of the layout:
+DROPS: selecting the instruction (Update-IR) asks the core for a copy of the drop counter, and the counter clears when the
+core takes its copy. Capture-DR reads ``count[15:0]`` in bits 15:0 and a valid bit in bit 16, which is set once the copy has
+arrived. The count has no meaning while the valid bit is clear, and a Capture-DR without a new Update-IR reads the same copy.
+Wait at least 8 ``jtag_tck`` cycles after Update-IR (Update-IR to Capture-DR), counted from the rise of rst_n if the core is in
+reset at Update-IR.
 
-=========== =============================================================================================================
-Release     Drop counter after the core takes its copy
-=========== =============================================================================================================
-1.5         keeps counting, so each read returns every drop since the last core reset
-1.6         clears in the cycle in which the copy loads, so each read returns the drops since the previous copy
-=========== =============================================================================================================
-
-In release 1.6 a drop in the cycle in which the copy loads is not in the copy and is the first drop of the new count, so
-no drop is lost or counted twice. A counter saturated at 0xFFFF is copied as 0xFFFF and counts again from 0 (or 1, with a
-drop in that cycle). Saturation, the core reset and the TAP side are the same in both releases. A TAP reset
-(``jtag_trst_n``) after the core has taken its copy and before the DR scan discards the copy, and in release 1.6 its drops
-with it: the next read returns only the drops since that copy.
+A drop in the cycle in which the core takes its copy is not in the copy and is the first drop of the new count, so no drop is
+lost or counted twice. A counter saturated at 0xFFFF is copied as 0xFFFF and counts again from 0 (or 1, with a drop in that
+cycle). rst_n clears the counter and does not touch a copy that the TAP already holds. A TAP reset after the core has taken
+its copy and before the DR scan that reads it loses the copy and its drops, so the next read returns only the drops since
+that copy.
 
 Scan
 ----
 
-With ``test_mode`` high the core's registers form 16 chains of equal length from ``scan_in[i]`` to ``scan_out[i]``, shifted at
-100 MHz while ``scan_en`` is high. The reset synchronizer and the TAP are outside the chains. ASAP7's scan flop has only an
-inverting output, so a chain may invert the data.
+With ``test_mode`` high the core's registers form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz while
+``scan_en`` is high. Their lengths differ by at most one (1,035 or 1,036 flops in release 1.7). The reset synchronizer and the
+TAP are outside the chains. ASAP7's scan flop has only an inverting output, so a chain may invert the data.

@@ -128,8 +128,9 @@ snapshot (a request and acknowledge with a held copy).
 rst_n asserts asynchronously into a two-flop synchronizer on clk, and its output passes two more clk registers before it becomes
 the core's synchronous reset and gates west_ready and east_valid. Both ports therefore change only on clk edges, and the port
 gating and the core enter reset in the same cycle. The core uses a synchronous reset so that every core flop can be a scan flop,
-because ASAP7 has no scan flop with an asynchronous reset. In test_mode the synchronizer is bypassed from the pin. jtag_trst_n
-resets the TAP. The minimum reset lengths in ``interface.rst`` follow from these stages: rst_n must reach the second pipeline
+because ASAP7 has no scan flop with an asynchronous reset. In test_mode the synchronizer is bypassed from the pin. jtag_trst_n,
+or five jtag_tck edges with jtag_tms high, puts the TAP in Test-Logic-Reset, which cancels every request that the core has not
+taken. The minimum reset lengths in ``interface.rst`` follow from these stages: rst_n must reach the second pipeline
 register and be seen by the TAP's synchronizer (3 jtag_tck cycles), and jtag_trst_n must reach the core's synchronizer of the TAP
 request.
 
@@ -259,56 +260,48 @@ branches beyond their common point, about 10 ps on a 300 ps tree whose branches 
 Spare cells
 -----------
 
-Release 1.5 holds spare cells for fixes in metal. They are generic, and the spare plan was fixed before the change of
-release 1.6 was designed.
+The layout holds spare cells for fixes in metal. They are generic and serve no change foreseen in the RTL.
 
 - A cluster is 14 LVT cells: 2 INVx1, 2 NAND2x1, 2 NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AO22x1, a BUFx2, an
   HB1xp67 delay cell, an SDFHx1 scan flop and a TIELOx1 tie cell. They sit in one row, 5.40 um long, 1.46 um2 in all.
-- The clusters lie on a 20 um grid, half a pitch off the core centre, so that the trunk root and its arm cells, which take
-  the free sites nearest the centre, stay about 10 um from the nearest cluster. A point counts where one row holds the
-  whole cluster, 1 um clear of the core edge and of every macro halo. On this floorplan that leaves 40 points: 560 cells
-  and 58.3 um2, 0.23% of the core. The west and east columns of points, 2.9 um from the core edge, fall out, which keeps
+- The clusters lie on a 20 um grid, half a pitch off the core centre, so that the trunk root and its arm cells, which
+  take the free sites nearest the centre, stay about 10 um from the nearest cluster. A point counts where one row holds
+  the whole cluster, 1 um clear of the core edge and of every macro halo. The round-key macros follow the synthesized
+  area of the units west of them, so the count follows the RTL. On release 1.7's floorplan it is 42 points: 588 cells
+  and 61.2 um2, 0.24% of the core. The west and east columns of points, 2.9 um from the core edge, fall out, which keeps
   the clusters away from the port registers.
 - Each cluster's tie cell drives every input of its logic cells and the flop's data input. Every logic output is open.
 - The logic spares are placed at their points after global placement, before the chains are stitched, and are fixed and
   dont_touch, so that detailed placement, repair, the tree and fill work round them. The tie nets are dont_touch too.
 - The spare flop is left free. Its clock pin joins the free clk net, so the tree builder takes it as one more sink on the
-  nearest leaf, and the chains take it like any other register (16 chains of 1,034 or 1,035 flops). An ECO that uses the
+  nearest leaf, and the chains take it like any other register (see Test). An ECO that uses the
   flop therefore does not touch the tree, and the flop stays testable.
 - The floorplan and scan check derives the grid again from the settings and the placed macros and counts the clusters by
   point and kind. Every input must be on its cluster's tie net and every output open. Two cases in ``tests/cases/`` (a
   cluster taken out, an input taken off its tie net) must fail it.
 
-The cell ceiling and the held outline leave room for the spares: the 560 cells are 1% of the placed cells, and the core
+The cell ceiling and the held outline leave room for the spares: the 588 cells are 1% of the placed cells, and the core
 stays 2.16 um inside the same die.
 
 Metal-only ECO
 --------------
 
-Release 1.6 changes the drop counter in metal on release 1.5's finished layout. In the RTL (``eco/rtl.patch``) the test
-unit sends ``drops_taken``, the cycle in which ``drops_copy`` loads, to the merger, and the counter takes
-``{15'd0, drop}`` in that cycle. Synthesis of the patched copy changes the next state of the 16 counter registers and
-nothing else.
+A change whose new next states fit the spares is made in metal on the finished layout, by scripts kept outside the
+build (they run at commit 80d5198). The patched RTL is synthesized, and the registers whose next state changed are
+found by comparing the two netlists.
 
-- The new next state of each counter bit is ``S ? A : D``, with ``S`` the layout's net that equals ``drops_taken``,
-  ``D`` the net on the register's D pin, ``A = 0`` for bits 1 to 15 and ``A = drop & !core_rst`` for bit 0. Release
-  1.5's layout has no net for bit 0's value and no AND of two nets that gives it, since ``drop`` itself is merged into
-  the counter's increment logic. The mapper (``scripts/eco_patch.py``) then builds ``A`` as the AND of up to three
-  literals, each a net of the register's old next-state cone (16 cells deep), true or complemented, and takes the nets
-  of that cone only, not equal-valued nets elsewhere. For bit 0 it finds three true literals, nets whose drivers
-  give ``stage_store``, ``!core_rst`` and ``!stream_ready``, and builds ``NOR2(NAND2(a, b), INV(c))`` beside the AO22
-  in one cluster.
-- Bits 1 to 15 take ``D & !S`` from an AND2, an AO22 with B1 and B2 left tied low, a NAND2 and an inverter, or a NAND2
-  and a NOR2 with both inputs joined; bit 0 takes an AO22, a NAND2, a NOR2 and an inverter. Each bit takes the nearest
-  cluster with free cells, four bits a cluster at most and one NAND2 and inverter pair, because a second pair beside
-  the first left pins that the router could not reach.
+- The new next state of each changed register must be ``S ? A : D``, with ``S`` a net of the layout or its complement,
+  ``D`` the net on the register's D pin, and ``A`` a constant, a net, or the AND of up to three literals, each a net of
+  the register's old next-state cone (16 cells deep), true or complemented. Nets outside that cone are not taken, even
+  where they carry the same value. The mapper (``scripts/eco_patch.py``) refuses any other change.
+- The select takes an AO22, and the literals an AND2, a NAND2, a NOR2, an OR2 or an inverter beside it. Each register
+  takes the nearest cluster with free cells, four registers a cluster at most and one NAND2 and inverter pair, because
+  a second pair beside the first left pins that the router could not reach.
 - The mapper finds the patch by simulation on 4,096 vectors biased bus by bus, and checks the edited netlist on 8,192
-  others; sign-off's equiv and rtl checks of the ECO configuration prove it.
+  others. Sign-off's equiv and rtl checks of the ECO configuration are the proof.
 - Only the changed nets are routed, with every other net held as special wiring, so no neighbour and no trunk wire
   moves. Spares beside a violation that the router leaves are left out, and the patch is mapped again, for up to
   three rounds.
-- The counter's D paths had 161 to 206 ps of setup slack at SS before the change, which leaves room for one gate and
-  up to 50 um of wire each way. Hold on the new paths is over 50 ps, so no delay spare is needed.
 
 Power grid
 ----------
@@ -342,12 +335,13 @@ rules need.
 Test
 ----
 
-- 16 scan chains of equal length (1,032 or 1,033 flops), shifted at 100 MHz from the south-edge pins. They are stitched by
-  location after placement and stitched again by clock leaf once the tree stands, so that a scan input is fed from a flop
-  on the same leaf: in r16 1,146 of 16,500 scan inputs crossed leaves, and in r21 the layout has 665 hold cells in all. Clock gates are ICG cells
-  whose test enable is scan_en. The reset synchronizer and the TAP are outside the chains.
-- The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. In release 1.5 the
-  counter holds every drop since the core reset. In release 1.6 it clears in the cycle in which the core takes its copy for
-  the TAP, and a drop in that cycle is the first of the new count (see Metal-only ECO). MBIST runs a March C-
-  test on the named macros at clk speed, compares in each wrapper, and reports done and one fail bit per macro.
+- 16 scan chains whose lengths differ by at most one (1,035 or 1,036 flops in release 1.7, spare flops included), shifted at
+  100 MHz from the south-edge pins. They are stitched by location after placement and stitched again by clock leaf once
+  the tree stands, so that a scan input is fed from a flop on the same leaf: in r16 1,146 of 16,500 scan inputs crossed
+  leaves, and in r21 the layout has 665 hold cells in all. Clock gates are ICG cells whose test enable is scan_en. The
+  reset synchronizer and the TAP are outside the chains.
+- The TAP has IDCODE, BYPASS and instructions to start MBIST, read its status and read the drop counter. The counter
+  clears in the cycle in which the core takes its copy for the TAP, and a drop in that cycle is the first of the new
+  count. MBIST runs a March C- test on the named macros at clk speed, compares in each wrapper, and reports done and one
+  fail bit per macro.
 - SLVT is at most 25% of instances, LVT is unrestricted.
