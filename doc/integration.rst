@@ -250,38 +250,37 @@ hold the functional mode only. The scan and MBIST modes are timed flat, from the
 Figures of the current layout
 -----------------------------
 
-These figures change with each layout. They are taken from run r32, the whole ``make signoff`` of a clean checkout of
-commit 6cceaed, whose base layout (release 1.5) is the one in the picture (``runs/r31_releases_1_5_1_6.rst``). The
-ECO layout of release 1.6 gives the same figures, but for a worst setup slack of +13.0 ps and an own skew of 41.1 ps
-at SS. Figures that rest on the SRAM views are estimates.
+These figures change with each layout. They are taken from run r35, the whole ``make signoff`` of a clean checkout of
+commit df751cb, whose layout (release 1.7) is the one in the picture (``runs/r33_r35_release_1_7.rst``). Figures that
+rest on the SRAM views are estimates.
 
 ================================== ================== ================== ==================
 Figure                             SS                 TT                 FF
 ================================== ================== ================== ==================
-clk insertion delay                317 ps (r32)       237 ps (r32)       193 ps (r32)
-clk skew                           41.2 ps (r32)      30.7 ps (r32)      26.6 ps (r32)
-sign-off clock latency             297 ps (r32)       222 ps (r32)       179 ps (r32)
-sign-off port skew                 11.6 ps (r32)      9.3 ps (r32)       8.8 ps (r32)
-worst setup slack, estimate        +12.9 ps (r32)
-worst hold slack, estimate                                               +4.1 ps (r32)
+clk insertion delay                314 ps (r35)       233 ps (r35)       188 ps (r35)
+clk skew                           44.0 ps (r35)      32.0 ps (r35)      26.3 ps (r35)
+sign-off clock latency             293 ps (r35)       219 ps (r35)       177 ps (r35)
+sign-off port skew, func           8.7 ps (r35)       6.8 ps (r35)       6.7 ps (r35)
+worst setup slack, estimate        +61.6 ps (r35)
+worst hold slack, estimate                                               +4.0 ps (r35)
 ================================== ================== ================== ==================
 
 Insertion delay and skew are those of ``make check_clock_tree`` (all ``clk`` register and macro clock pins, derates
-off). The latency is sign-off's mean clock arrival at the 997 port registers, which the top balances to, and the port
+off). The latency is sign-off's mean clock arrival at the 998 port registers, which the top balances to, and the port
 skew its spread over them.
 
 ================================== ==============================================================
 Figure                             Value
 ================================== ==============================================================
-cells, taps and fill aside         60,185, of which 560 spares (r32)
-hold cells among them              1,210 (r32)
-synthesized cells                  50,696 (r32)
-cell and macro area                15,691 um2, 62.8% of the core (r32)
-scan chains                        16 chains of 1,034 and 1,035 flops, spare flops included, stitched by clock leaf (r32)
-west pins, centres                 from y = 70.38 to 104.65 um (r18, r21)
-east pins, centres                 from y = 50.06 to 96.30 um (r18, r21)
-south pins, centres                from x = 6.06 to 193.55 um (r18, r21)
-power at the bench's peak          37.3 mW, estimate (r32)
-static IR drop at that power       VDD 1.13%, VSS 1.25% against 2.4%, estimate (r32)
-drop at 1.25 times, make ir        VDD 1.09%, VSS 1.25% against 3%, estimate (r32)
+cells, taps and fill aside         59,775, of which 588 spares (r35)
+hold cells among them              902 (r35)
+synthesized cells                  50,295 (r35)
+cell and macro area                15,659 um2, 63.0% of the core (r35)
+scan chains                        16 chains of 1,035 and 1,036 flops, spare flops included, stitched by clock leaf (r35)
+west pins, centres                 from y = 23.57 to 98.70 um (r35)
+east pins, centres                 from y = 50.06 to 102.54 um (r35)
+south pins, centres                from x = 6.06 to 190.52 um (r35)
+power at the bench's peak          37.4 mW, estimate (r35)
+static IR drop at that power       VDD 1.30%, VSS 1.23% against 2.4%, estimate (r35)
+drop at 1.25 times, make ir        VDD 1.81%, VSS 1.25% against 3%, estimate (r35)
 ================================== ==============================================================

@@ -204,7 +204,7 @@ In r24 eleven taps serve 1,219 to 1,536 registers through 89 to 876 clock pins, 
 697, the whole east end north of y = 50 um, because the second tap in the east moved west of the line store 15 rounds
 before the end. In r28, whose gate copies are larger and fewer, the twelve taps serve 272 to 2,272 registers. In r32, with the
 spares in place, two k-means centres ended on one point and that tap was dropped, so eleven register taps serve 1,219
-to 2,015 registers. The taps
+to 2,015 registers. In r35 all twelve stand again and serve 1,130 to 1,751 registers. The taps
 are centred on one arrival later, and r24 and r28 meet their skew budget. Taps of equal shares, from a recursive cut of
 the registers at their weighted median, were tried under three kinds of trunk in r29 and not taken: none met the skew,
 insertion and slew budgets together (``runs/r29_equal_share_trees.rst``). The thirteenth tap serves the line
@@ -219,8 +219,9 @@ by a buffer at its centre. Tree drivers whose loads see more than 40 ps on estim
 The taps are then centred on the latest tap's register window, by up to two delay buffers between the repeater and the
 tap and by the tap's size, within 32 ps of slew on estimates. Routed, the taps' centres still drift apart (14.5 ps in
 r25a), so the ECO stage centres them again on extracted wires, aimed at the median tap, by the same sizes and delay
-buffers within 45 ps of slew. Before that it mends clock slew over 47 ps on extracted wires: a tap is sized up, and a
-builder leaf hands each load farther than 30 um from it to the nearest free-clock leaf within 30 um of the load.
+buffers within 45 ps of slew. Before that it mends clock slew over 47 ps on extracted wires: a tap is sized up, a
+register clock gate is sized up within its Vt (ICGx1 to ICGx5), and a builder leaf hands each load farther than 30 um
+from it to the nearest free-clock leaf within 30 um of the load.
 After the taps are centred, the ECO stage trims the register window on extracted wires (``flow/clock_trim.tcl``):
 under one tap the builder may leave some clock gates a buffer level deeper than others, and in r30e the registers
 behind one of them arrived 31 ps after the earliest of that tap. The trim aims every register clock pin of clk at a

@@ -6,114 +6,111 @@ layer as one packet of four 256-bit beats. It is built flat in ASAP7 for 1.0625 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and packets in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst), the ordering models in [doc/model.rst](doc/model.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of r32, release 1.5: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
+![Routed layout of r35, release 1.7: standard cells coloured by unit, macros named, bumps by rail, M8 and M9 straps](runs/layout.png)
 
-The picture is drawn by `make picture` from the routed layout of run r32 (release 1.5), and so is the clk tree:
+The picture is drawn by `make picture` from the routed layout of run r35 (release 1.7), and so is the clk tree:
 [runs/clock_tree.png](runs/clock_tree.png) colours the registers by the trunk tap that clocks them, and
-[runs/r32_clock_stages.txt](runs/r32_clock_stages.txt) holds the tree's figures by stage (cut from `make clock_stages`). The
+[runs/r35_clock_stages.txt](runs/r35_clock_stages.txt) holds the tree's figures by stage (cut from `make clock_stages`). The
 static drop maps of each rail at 1.25 times the workload power, drawn by `make ir` from the same layout, are
-[runs/ir/drop_VDD.png](runs/ir/drop_VDD.png) and [runs/ir/drop_VSS.png](runs/ir/drop_VSS.png). The ECO layout of release
-1.6 has its own pictures: [the layout](runs/r32_eco_layout.png), [the clk tree](runs/r32_eco_clock_tree.png) and
-[the changed nets and spares](runs/r32_eco.png), drawn by `make eco_picture`.
+[runs/ir/drop_VDD.png](runs/ir/drop_VDD.png) and [runs/ir/drop_VSS.png](runs/ir/drop_VSS.png).
 
 ## Targets and results
 
-The signed-off releases are 1.5 (the base with spare cells) and 1.6 (the metal-only ECO on it). Figures come from run
-r32, a clean-checkout `make signoff` of commit 6cceaed with an empty `build/` at 8 threads, and from its two release
-runs, unless the row names another run. Each run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in
-[runs/README.rst](runs/README.rst)), and r32's sign-off figures for both configurations are in
-[runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by 10%) and SRAM power
-on the specification's figures, so those figures are estimates. The table gives release 1.5; release 1.6 differs only
-where the next section says.
+The delivered release is 1.7, a new layout of the sources at commit df751cb. Figures come from run r35, a clean-checkout
+`make signoff` of that commit with an empty `build/` at 8 threads (sign-off at 12), unless the row names another run. Each
+run's commit is in [runs/runs.csv](runs/runs.csv) (its columns in [runs/README.rst](runs/README.rst)), and r35's sign-off
+figures are in [runs/signoff.csv](runs/signoff.csv). SRAM timing rests on the kit's typical-only views (derated by 10%) and
+SRAM power on the specification's figures, so those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +12.9 ps; the flow repairs setup to 0 ps | r32, 6cceaed |
-| Hold at FF | 8 ps uncertainty, repair margin 3 ps | met in all four modes, worst slack +4.1 ps | r32, 6cceaed |
-| Clock tree, sign-off | sign-off's clocks check | passes: port skew 11.6 ps at SS, slew 28.3 ps at TT | r32, 6cceaed |
-| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 41.2 / 30.7 / 26.6 ps: **met**; insertion 317.4 ps at SS (at most 350) | r32, 6cceaed |
-| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 48.7 / 40.0 / 38.5 ps at SS / TT / FF | r32, 6cceaed |
-| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r32, 6cceaed |
-| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r32, 6cceaed |
-| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r32, 6cceaed |
-| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r32, 6cceaed |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | met in all four modes, worst slack +61.6 ps; the flow repairs setup to 0 ps | r35, df751cb |
+| Hold at FF | 8 ps uncertainty, repair margin 3 ps | met in all four modes, worst slack +4.0 ps | r35, df751cb |
+| Clock tree, sign-off | sign-off's clocks check | passes: port skew 13.5 ps at SS, slew 33.0 ps at TT | r35, df751cb |
+| Clock tree, own check | skew at most 47 ps (5% of the period) at SS, TT and FF | 44.0 / 32.0 / 26.3 ps: **met**; insertion 314.1 ps at SS (at most 350) | r35, df751cb |
+| Clock slew, own check | at most 50 ps at every pin of both trees, each corner and mode | met: worst 45.8 / 34.0 / 30.8 ps at SS / TT / FF | r35, df751cb |
+| Modes | func, shift, capture, mbist | all four timed at SS, TT and FF | r35, df751cb |
+| West and east budgets | 380 ps in, 420 ps out | sign-off's sdc and slack checks pass | r35, df751cb |
+| Latency, closing store to first ciphertext beat | at most 40 cycles | 34 cycles | r35, df751cb |
+| Throughput | 70 / LANES cycles a line, tag mask counted | 70 cycles at LANES = 1 | r35, df751cb |
 | Lane count | 1 to 3, nearest 50,000 placed cells | 1 (54,304 placed against 63,705 at 2) | r01, r02 at 96998bf |
-| Cells | about 50,000 placed, ceiling 100,000 | 50,696 synthesized, 60,185 placed after routing, of which 560 spares and 1,210 hold cells | r32, 6cceaed |
-| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um, held in the settings; cells and macros 15,691 um2, 62.8% of the core, after routing | r32, 6cceaed |
-| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r32, 6cceaed |
-| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r32, 6cceaed |
-| SLVT share | at most 25% of instances | 4.9% | r32, 6cceaed |
-| Spare cells | clusters on a regular grid about 20 um apart, every input tied, every output open | 40 clusters of 14 cells on a 20 um grid, 560 cells and 58.3 um2; the floorplan and scan check counts them and fails on a missing cluster or an open input | r32, 6cceaed |
-| Power outside the macros, `make ir` (TT, 1x, workload window) | no more than release 1.3's 12.66 mW and the spares' own 0.054 mW | 12.31 mW: clock tree 5.19, registers 2.45, other logic 4.66; spares 0.054 mW by `make power_groups` | r32, 6cceaed |
-| Power on the bench workload, sign-off | no target | 37.3 mW, estimate (37.7 mW in r28) | r32, 6cceaed |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.13%, VSS 1.25% at 1x; `make ir`: VDD 1.09%, VSS 1.25% at 1.25x (estimates) | r32, 6cceaed |
-| DRC, LVS | no class of error beyond a stock block's | both pass | r32, 6cceaed |
-| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 99.1%, branches 98.6% with the MBIST fault run; mutants 28 of 30 and 19 of 20; gate-level runs pass | r32, 6cceaed |
-| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`, in CI), final netlist by sign-off | r32, 6cceaed |
+| Cells | about 50,000 placed, ceiling 100,000 | 50,295 synthesized, 59,775 placed after routing, of which 588 spares and 902 hold cells | r35, df751cb |
+| Outline | 2:1 at 53% utilization, die area 26,400 to 26,460 um2 | die 230.04 x 115.02 um (26,459 um2), core 225.72 x 110.70 um, held in the settings; cells and macros 15,659 um2, 63.0% of the core, after routing | r35, df751cb |
+| Pins | test pins on the south edge | floorplan check passes; views read back with every pin on its edge | r35, df751cb |
+| Routing layers | signal on M1 to M7, M8 and M9 power | routing check passes, 0 router markers | r35, df751cb |
+| SLVT share | at most 25% of instances | 5.0% | r35, df751cb |
+| Spare cells | clusters on a regular grid about 20 um apart, every input tied, every output open | 42 clusters of 14 cells on a 20 um grid, 588 cells and 61.2 um2, all free; the floorplan and scan check counts them and fails on a missing cluster or an open input | r35, df751cb |
+| Power outside the macros, `make ir` (TT, 1x, workload window) | no more than release 1.3's 12.66 mW and the spares' own 0.057 mW | 12.37 mW: clock tree 5.37, registers 2.44, other logic 4.55; spares 0.057 mW by `make power_groups` | r35, df751cb |
+| Power on the bench workload, sign-off | no target | 37.4 mW, estimate | r35, df751cb |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at 1x in sign-off) | sign-off: VDD 1.30%, VSS 1.23% at 1x; `make ir`: VDD 1.81%, VSS 1.25% at 1.25x (estimates) | r35, df751cb |
+| DRC, LVS | no class of error beyond a stock block's | both pass | r35, df751cb |
+| Function | bench, coverage 90%, mutants 85% and 70% | 12 runs pass, in two and in four states; lines 99.1%, branches 98.8% with the MBIST fault run (98.4% and 98.3% by the bench alone); mutants 28 of 30 and 19 of 20 (18 of 20 by the bench alone); gate-level runs pass | r35, df751cb |
+| Equivalence | netlist equal to the RTL | proved: placed netlist with x taken strictly (`make equivalence`, in CI), final netlist by sign-off | r35, df751cb |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of the delivered layout | release 1.7's, written by `make views` in `make signoff` and read back by `make check_views` (642 signal pins, 3 corners, 4 modes) | r35, df751cb |
 
-## Releases 1.5 and 1.6: spare cells and a metal-only ECO
+## Release 1.7: Test-Logic-Reset cancels a pending MBIST start
 
-Release 1.5 adds spare cells to release 1.3's layout and closes it with every target held; release 1.6 makes the drop
-counter clear when the core takes its copy for the TAP, as a metal-only ECO on release 1.5's finished database, signed
-off in its own configuration (`signoff/ide_bridge_eco.toml`). Both come from one clean checkout of commit 6cceaed with
-an empty `build/` (run r32): `make signoff THREADS=8` (146 minutes), then `signoff run signoff/ide_bridge.toml
---release` (47 minutes) and `signoff run signoff/ide_bridge_eco.toml --release` (48 minutes). The
-record is [runs/r31_releases_1_5_1_6.rst](runs/r31_releases_1_5_1_6.rst); the r30 attempts that led to it are in
-[runs/r30_spares_and_eco.rst](runs/r30_spares_and_eco.rst). r32's base and ECO layouts are byte-identical to those of
-the development run r31 (the same DEF sha256 at global placement, detailed placement, tree, route and finish, and for the
-ECO's finish).
+Release 1.7 is one new layout run of the sources, which now hold release 1.6's drop counter and a mend in the test unit.
 
-- `make signoff`: sign-off's run of the base gave **SIGNOFF PASS** (28 checks passed, record written), the ECO's gave
-  **SIGNOFF PASS** (29 checks passed, record written), every own script and refusal case passed on both layouts, and the target exited 0.
-- `signoff run signoff/ide_bridge.toml --release`: **SIGNOFF PASS**, 29 checks passed (record included); frozen, antenna, rebuilt, levels and faults have nothing to judge; the bench alone gives lines 98.4%, branches 98.1%, mutants 28 of 30 and 18 of 20.
-- `signoff run signoff/ide_bridge_eco.toml --release`: **SIGNOFF PASS**, 30 checks passed (frozen and record included); antenna, rebuilt, levels and faults have nothing to judge; the patched bench alone gives lines 98.4%, branches 98.3%, mutants 28 of 30 and 18 of 20.
-- Excerpts: [runs/r32_signoff.txt](runs/r32_signoff.txt) (base) and [runs/r32_eco_signoff.txt](runs/r32_eco_signoff.txt)
-  (ECO), each with its equivalence and frozen items.
+- Test-Logic-Reset, reached with `jtag_trst_n` or with five `jtag_tck` edges with `jtag_tms` high, cancels an MBIST start
+  that still waits for the core's reset to end and a DROPS copy not yet returned (`rtl/jtag_tap.sv`,
+  `rtl/test_unit.sv`). Before, only `jtag_trst_n` cleared the pending start, so a start taken during `rst_n` ran
+  unasked once the core left reset after a TAP reset with `jtag_tms`, and unkeyed the streams keyed meanwhile. A run
+  that the core has taken goes on and reports, and the held results stay, as the interface states.
+- The drop counter clears when the core takes its copy for the TAP (release 1.6's function, made in metal there), now
+  in the RTL and the bench.
+- The bench's mbist run also runs two tests of the TAP reset under `+tap_reset` (sign-off allows twelve runs): a
+  running block at four `jtag_tck` periods from 20 to 100 ns, and power-up with `rst_n` alone from four TAP states at
+  four `rst_n` lengths, with controls for a start that runs and a run already taken, and four DROPS cases. On the RTL
+  before the mend the run fails (16 errors in the four-state simulator); on the mended RTL it passes.
+- The ECO stage sizes a register clock gate up (ICGx1 to ICGx5) where its own tree root sees over 47 ps of clock slew on
+  the extracted wires. In r33, the first layout of these sources, an ICGx1 gave its BUFx16f 55.3 ps at SS, and the own
+  clock-tree check failed on that pin; r34 and r35 size three gates to ICGx2 and read 45.8 ps.
+- The round-key macros follow the synthesized area, which fell from 50,696 to 50,295 cells, so the spare grid has 42
+  points in place of 40.
+- `make views` writes release 1.7's hand-off set (GDS, LEF abstract, Liberty a corner, each in a session of its own,
+  netlist, SPEF a corner, SDC a mode and pin order) from `build/finish`, and `make signoff` builds and reads it back.
 
-Signed off: **yes by sign-off**, both releases, with every own check passing on both layouts and `make signoff` ending without error.
+The metal-only ECO that made release 1.6 on release 1.5's layout is no longer in the build or CI. Its scripts and
+patches stay in the tree (`eco/`, `flow/metal_eco.mk`, `flow/metal_eco.tcl`, `flow/metal_eco_finish.tcl`,
+`flow/eco_route.tcl`, `flow/eco_image.tcl`, `scripts/eco_patch.py`, `scripts/eco_held_def.py`,
+`signoff/ide_bridge_eco.toml`) and run at commit 80d5198, whose `make signoff` built both releases (run r32).
 
-What changed from release 1.3:
+The record is [runs/r33_r35_release_1_7.rst](runs/r33_r35_release_1_7.rst), with the sign-off excerpt in
+[runs/r35_signoff.txt](runs/r35_signoff.txt).
 
-- Spares (release 1.5): `flow/spares.tcl` puts 40 clusters of 14 LVT cells on a 20 um grid half a pitch off the core
-  centre (2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1, BUFx2, HB1xp67, SDFHx1, TIELOx1), 560 cells and
-  58.3 um2, after global placement and before the chains are stitched; the logic is fixed and dont_touch, each cluster
-  tied low by its own tie cell with every output open. The spare flops are in the chains (16 of 1,034 or 1,035 flops)
-  and clocked from their nearest register leaf. The floorplan and scan check counts them by point and kind and fails on
-  a missing cluster or an open input (`make check_spares_refuses`, in CI).
-- Clock window trim (release 1.5): with the spares the trunk's k-means grouped the registers otherwise, and one tap's
-  window reached 31 ps because the builder hung some clock gates a buffer level deeper than others; the own skew check
-  read 51.5 ps at SS in r30e, and three attempts at the tree in r30 missed it. The ECO stage now sizes the tree buffers
-  and register clock gates on the paths of the registers outside a 25 ps band (`flow/clock_trim.tcl`): in r32 it sized
-  18 cells, and the check reads 41.2 ps.
-- The ECO (release 1.6): [eco/](eco) holds the RTL, bench and design-file patches. `scripts/eco_patch.py` finds the 16
-  changed counter registers between the two synthesized netlists and maps each new next state `S ? A : D` onto spares;
-  bit 0's value, `drop & !core_rst`, is the AND of three literals of its old cone, built as `NOR2(NAND2(a, b), INV(c))`
-  beside an AO22. 30 spares of 5 clusters took it; the 51 changed nets were routed with the 61,010 others held as special
-  wiring and spliced back (round 2, after the spares by two router violations were left out). No spare buffer or
-  delay cell was needed: hold on the counter is +55.5 ps or more, and sign-off's electrical check passes on the ECO
-  layout.
-
-| Figure | r28, release 1.3 | r32, release 1.5 (base with spares) | r32, release 1.6 (ECO layout) |
+| Figure | r32, release 1.5 (base with spares) | r32, release 1.6 (ECO layout) | r35, release 1.7 |
 |---|---|---|---|
-| Setup at SS, sign-off | +7.4 ps | +12.9 ps | +13.0 ps; counter +32.0 ps or more (flow) |
-| Hold at FF, sign-off | +4.2 ps | +4.1 ps | +4.1 ps; counter +55.5 ps or more (flow) |
-| Own skew SS / TT / FF (limit 47) | 44.7 / 34.8 / 29.9 ps | 41.2 / 30.7 / 26.6 ps | 41.1 / 30.7 / 26.6 ps |
-| Insertion delay at SS (limit 350) | 330.5 ps | 317.4 ps | 317.4 ps |
-| Worst clock slew SS / TT / FF (limit 50) | 48.6 / 44.4 / 43.4 ps | 48.7 / 40.0 / 38.5 ps | 48.7 / 40.0 / 38.6 ps |
-| Hold cells | 1,260 | 1,210 | 1,210 |
-| Placed cells | 60,288 | 60,185, of which 560 spares | 60,185, of which 30 spares now in use |
-| Utilization (cells and macros in the core) | 62.9% | 62.8% | 62.8% |
-| Power outside the macros, `make ir` | 12.66 mW (clock 5.58) | 12.31 mW (clock 5.19); spares 0.054 mW by `make power_groups` | not run |
-| Power on the workload, sign-off | 37.7 mW | 37.3 mW | 37.3 mW |
-| IR drop, sign-off at 1x | VDD 1.13%, VSS 1.25% | VDD 1.13%, VSS 1.25% | VDD 1.13%, VSS 1.25% |
-| IR drop at 1.25x, `make ir` | VDD 1.06%, VSS 1.25% | VDD 1.09%, VSS 1.25% | not run |
-| Scan shift, reset state | pass | pass | pass |
+| Setup at SS, sign-off | +12.9 ps | +13.0 ps | +61.6 ps |
+| Hold at FF, sign-off | +4.1 ps | +4.1 ps | +4.0 ps |
+| Own skew SS / TT / FF (limit 47) | 41.2 / 30.7 / 26.6 ps | 41.1 / 30.7 / 26.6 ps | 44.0 / 32.0 / 26.3 ps |
+| Insertion delay at SS (limit 350) | 317.4 ps | 317.4 ps | 314.1 ps |
+| Worst clock slew SS / TT / FF (limit 50) | 48.7 / 40.0 / 38.5 ps | 48.7 / 40.0 / 38.6 ps | 45.8 / 34.0 / 30.8 ps |
+| Sign-off port skew at SS | 11.6 ps | 11.6 ps | 13.5 ps |
+| Hold cells | 1,210 | 1,210 | 902 |
+| Placed cells | 60,185, of which 560 spares | 60,185, 30 spares in use | 59,775, of which 588 spares, all free |
+| Utilization (cells and macros in the core) | 62.8% | 62.8% | 63.0% |
+| Power outside the macros, `make ir` | 12.31 mW (clock 5.19) | not run | 12.37 mW (clock 5.37) |
+| Power on the workload, sign-off | 37.3 mW | 37.3 mW | 37.4 mW |
+| IR drop, sign-off at 1x | VDD 1.13%, VSS 1.25% | VDD 1.13%, VSS 1.25% | VDD 1.30%, VSS 1.23% |
+| IR drop at 1.25x, `make ir` | VDD 1.09%, VSS 1.25% | not run | VDD 1.81%, VSS 1.25% |
+| Scan chains | 16 of 1,034 or 1,035 | the same | 16 of 1,035 or 1,036 |
 
-The ECO's frozen figures (sign-off's frozen check against the saved release 1.5 database): 0 cells added, 0 removed,
-0 resized, 0 moved, 51 nets rerouted against the goal of 51 (the nets that the patch changes), and no change to the
-base layers, the clock tree, the ports, pins, pin order or outline. The power outside the macros fell by 0.35 mW
-rather than rose by the spares' 0.054 mW: the clock tree takes 0.39 mW less (5.19 against 5.58 mW), with 11 register
-taps in place of 12.
+The worst VDD drop at 1.25x now lies beside a trunk arm repeater (a BUFx24 at 79, 69 um), where r32's lay beside a leaf
+buffer at 109, 69 um. It stays within 3%, and sign-off's drop at 1x within 2.4%.
+
+## Releases 1.5 and 1.6
+
+Release 1.5 added 40 spare clusters to release 1.3's layout and closed it with every target held; release 1.6 made the
+drop counter clear when the core takes its copy, as a metal-only ECO on release 1.5's finished database, signed off in
+its own configuration with sign-off's frozen check (0 cells added, removed, resized or moved, 51 nets rerouted). Both
+came from one clean checkout of commit 6cceaed (run r32): `make signoff` gave **SIGNOFF PASS** for both, and
+`signoff run --release` gave **SIGNOFF PASS** for both (29 checks for the base, 30 for the ECO). The record is
+[runs/r31_releases_1_5_1_6.rst](runs/r31_releases_1_5_1_6.rst), with the excerpts
+[runs/r32_signoff.txt](runs/r32_signoff.txt) and [runs/r32_eco_signoff.txt](runs/r32_eco_signoff.txt) and the ECO's
+pictures [runs/r32_eco_layout.png](runs/r32_eco_layout.png), [runs/r32_eco_clock_tree.png](runs/r32_eco_clock_tree.png)
+and [runs/r32_eco.png](runs/r32_eco.png). The hand-off views that commit builds are release 1.5's; release 1.6's layout
+had no views of its own.
 
 ## Release 1.3, before the spares
 
@@ -191,65 +188,52 @@ trials, which therefore have no power figure.
 
 ## Status
 
-Releases 1.5 and 1.6 are signed off from one clean checkout of 6cceaed (r32): `make signoff` exited 0 with both
-sign-off runs at **SIGNOFF PASS** (28 checks for the base, 29 for the ECO, figures recorded), and the release runs
-gave **SIGNOFF PASS** for both (29 checks for the base, 30 for the ECO). Every own check passes on both layouts. The pending list `signoff/pending` is empty. The commits
-after 6cceaed (357b65a and later) hold the run's record, pictures, excerpts and documents, and `make eco_picture`'s
-two extra pictures of the ECO layout (357b65a), which were drawn in r32's folder by that rule's commands during the run;
-none of them changes the flow's stages or checks.
+Release 1.7 is signed off from one clean checkout of df751cb (r35): `make signoff` exited 0, with sign-off at **SIGNOFF
+PASS** (28 checks, figures recorded) and every own script and refusal case passing. The release run of the same checkout
+(`signoff run signoff/ide_bridge.toml --release`) had not ended when this was written. The pending list
+`signoff/pending` is empty. The commits after df751cb hold the run's record, pictures, excerpts and documents; none of
+them changes the flow's stages or checks.
 
 Closed:
 
-- Release 1.5, the base with spares: every target and own check held (table above), spares counted by the floorplan and
-  scan check, which fails on a missing cluster and an open input; own skew 41.2 ps at SS after the window trim (51.5 ps
-  in r30e).
-- Release 1.6, the metal-only ECO: bit 0 built from three literals, 30 spares, 51 nets rerouted with the others held,
-  sign-off's frozen check at 0 cells added, removed, resized or moved, equivalence with the patched copy proved, setup
-  and hold met, and the own clock, scan and reset checks passing on the ECO layout.
-- The ECO's bench patch: every base run, with the reset run also running the new cases under `+drops_clear` (drops
-  and two reads, a drop in the copy cycle, saturation at 0xFFFF by real drops, a read with no drops, rst_n and
-  jtag_trst_n in the crossing), each against the model, since sign-off allows twelve runs. Each case fails on the
-  unpatched RTL in the simulator. In r32 sign-off's design, bench, coverage and mutant checks pass on the patched
-  copy: lines 99.1%, branches 98.8%, mutants 28 of 30 and 19 of 20, the same bars as the base, with the same three
-  survivors outside the changed logic. CI runs them too (`make eco_bench`).
-- Loose ends of 4aff1c0: the trial count of release 1.4, the commits after 72829e6, and the r29 variants kept as
-  patches.
-- Power outside the macros at 12.31 mW, below release 1.3's 12.66 mW, with the spares' 0.054 mW included.
-- Hold at FF at or above the 3 ps repair margin: +4.1 ps in sign-off.
+- Test-Logic-Reset reached with `jtag_tms` cancels a pending MBIST start and an owed DROPS copy, as `jtag_trst_n` does,
+  with the bench's tests failing before the mend and passing after it.
+- The hand-off views are those of the delivered layout, built and read back by `make signoff`, and named by release in
+  the integration notes.
+- The interface states STATUS after `rst_n` and at a run's end, TIMEOUT on open lines, the line slots, DROPS reads,
+  timeouts during a FENCE, an MBIST run against a configuration packet, IVs after a core reset (integration notes),
+  the captures of MBIST_START and DROPS, and one scan chain length.
+- Every target of the table above, with the own clock-tree check at 44.0 ps at SS after the clock gate sizing.
 
 Open:
 
-- The own skew check reads 41.2 ps at SS against 47 ps after the trim; without it the base with spares read 51.5 ps
-  (r30e). The trim stops at its 25 ps band (derated) and rests on one layout: it was tried on r30e's route only.
-- The trunk's k-means prices do not settle, so the taps' shares are those of the last round (11 register taps, 1,219
-  to 2,015 registers a tap in r32), and small placement changes regroup the registers (r30).
-- The ECO's patch is found by random simulation (4,096 vectors biased bus by bus) and rests on sign-off's equivalence
-  check for proof; r30e's first patch of bit 0 passed the mapper's own simulation and failed that check. The mapper
-  expresses only changes of the form S ? A : D, with A the AND of up to three literals of the register's cone, and
-  refuses others. The bound of four registers a cluster with one NAND2 and inverter pair comes from two trials (e1, e5)
-  on one layout, and the ECO's first routing round leaves two violations among `spare_35`'s cells, which the second
-  round avoids.
-- The ECO bench never sees the copy cycle directly: the same-cycle drop is checked by sums over a burst of one drop a
-  cycle, a copy taken while saturated in a burst is only bounded, and the TAP reset case releases jtag_trst_n with TMS
-  low, as the base bench does. The reset run, with the new cases, takes about 10 s of the 40 s budget.
-- Hold cells: 1,210, against 952 in r24 and 665 in r21. By `make hold_ends` on r32, 363 pad paths into the line store's
-  macros; the two r24 fixes, run through the own check on release 1.3's tree, widened the skew over its limit (r29m,
-  r29n), so neither is in the flow. The cells take 0.014 mW (`make power_groups`).
-- Release 1.4's clock tree of equal shares (r29): not taken (section above).
-- Surviving mutants 5, 7 and 105 (the MBIST start guard, numbered 106 before), each shown to change nothing at the
-  ports in any run the specification allows ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)); the
-  bench is locked for this release, so no test was added.
+- The own skew check reads 44.0 ps at SS against 47 ps, 3 ps from its limit; the window trim stops at its 25 ps band
+  and the gate sizing is aimed at slew, not skew. The trunk's k-means prices do not settle, so the taps' shares are
+  those of the last round, and small placement changes regroup the registers.
+- The mend cancels a pending start on the `jtag_tck` edge after the TAP enters Test-Logic-Reset. From Pause-DR or
+  Shift-IR with `rst_n` at its minimum length, the TAP's view of the core reset clears on the edge that reaches
+  Test-Logic-Reset, so the cancel and the start it cancels meet on one edge, and the cancel wins by priority; the
+  bench reaches that case and passes.
+- The DROPS cancel is seen at the ports only through the valid bit at the earliest capture: without it the core would
+  take the copy in its first cycle after reset, when the count is 0. A TAP reset with `jtag_tms` straight after
+  Update-IR of DROPS on a running core loses the drops of a copy that the core has already taken, as with
+  `jtag_trst_n`; the interface states it and no test covers it.
+- The metal-only ECO's mapper, kept at 80d5198, finds patches by random simulation and rests on sign-off's equivalence
+  for proof; it expresses only S ? A : D with A an AND of up to three literals.
+- Hold cells: 902 (1,210 in r32, 665 in r21).
+- Surviving mutants 5, 7 and 105, each shown to change nothing at the ports in any run the specification allows
+  ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)), where they are numbered as before.
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
-- CI takes about 60 minutes (`.ci/run` on a clean clone of 375ce30 with an empty home, passed, beside two sign-off
-  runs; 53 minutes at stop 24 on 6514fa3), over the 20-minute aim, mostly in sign-off's bench and mutant steps, which
-  run for the base and for the ECO's patched copy.
+- CI takes about 65 minutes (`.ci/run` on a clean clone of df751cb with an empty home passed in 64.7 minutes, beside
+  r35's sign-off run), over the 20-minute aim, mostly in sign-off's bench and mutant steps.
 
 RTL freeze: the RTL was frozen at commit e9d02b3 with LANES = 1, which fixed the die at 230.04 x 115.02 um and the core at
-225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed three times, at 17d6066 (macro clock
-gates, for power), at 7fa6c3c (the assertions' reset, for the four-state bench) and at 6f27fcf (register clock gates,
-for power), each with its report as the reason; synthesis gives 50,696 cells.
+225.72 x 110.70 um, now held in `flow/settings.tcl`. Since then the RTL has changed five times, at 17d6066 (macro clock
+gates, for power), at 7fa6c3c (the assertions' reset, for the four-state bench), at 6f27fcf (register clock gates, for
+power), at d35f12a (release 1.6's drop counter) and at 58bf370 (the TAP reset mend), each with its report as the
+reason; synthesis gives 50,295 cells.
 
 ## Use
 
@@ -260,16 +244,14 @@ result is rebuilt from the committed files under `build/`, which is not committe
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks, for the base and for the ECO's patched copy; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan, outline, source-point, spare and scan check, and that check refusing bad inputs |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the bench in four states, and that run refusing a broken packer; the flow through placement; equivalence of the placed netlist with the RTL; `signoff run --early` on the placed DEF; the floorplan, outline, source-point, spare and scan check, and that check refusing bad inputs |
 | `make place` | synthesis and layout through detailed placement |
-| `make route`, `make views`, `make checks` | clock trunk and tree, routing, the ECO stage, fill and GDS; hand-off views; the project's own sign-off scripts |
+| `make route`, `make views`, `make checks` | clock trunk and tree, routing, the ECO stage, fill and GDS; release 1.7's hand-off views; the project's own sign-off scripts |
 | `make picture` | the layout picture and the clk tree by tap, from the routed layout |
 | `make ir`, `make check_views` | static IR drop at the specification's power with drop maps; the views read back and compared |
 | `make power_groups` | the workload's power at TT by cell group, clock depth, unit and register clock |
 | `make clock_stages` | the clk tree at every step from its build to the finish: arrivals, level delays, layers, estimate against extraction |
 | `make hold_ends` | the layout's hold cells by the class of end they pad |
-| `make eco_sources`, `make eco_synth`, `make eco_bench` | the patched copy of the RTL, bench and design file; its synthesis; sign-off's bench checks on it |
-| `make metal_eco`, `make metal_eco_refuse`, `make eco_picture` | the metal-only ECO on the finished layout, to its DEF, GDS and parasitics; its scripts refusing bad inputs; the picture of its changed nets and spares, and the ECO layout's layout and clk-tree pictures |
-| `make signoff` | everything from a clean checkout to GDS, the ECO on it, every own script on both layouts, and `signoff run --record` of `signoff/ide_bridge.toml` and `signoff/ide_bridge_eco.toml` |
+| `make signoff` | everything from a clean checkout to GDS and views, every own script, and `signoff run --record` of `signoff/ide_bridge.toml` |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make -C tb/unit unit` | unit testbenches of the AES and GHASH datapath |
