@@ -88,6 +88,14 @@ home) ran beside it and passed in 64.7 minutes.
   passing on the RTL and on both netlists from four starts, lines 99.1% and branches 98.8%, mutants 28 of 30 and 19 of
   20 with the survivors 5, 7 and 105 of earlier runs.
 
+Release run, in the same checkout after ``make signoff``, alone on the machine: ``signoff run signoff/ide_bridge.toml
+--release -j 12`` gave **SIGNOFF PASS**, 29 checks passed (record included, its figures within 2% of the rows that
+``make signoff`` wrote), in 69 minutes. The bench alone gives lines 98.4%, branches 98.3%, mutants 28 of 30 and 18 of
+20. The second control survivor there is mutant 103, the request branch's condition stuck at 1 in the logic of
+``status_fail``, which keeps the fail bits from loading at a run's end. Only a failing macro shows that, and in
+``make signoff``'s run the MBIST fault run, which plants one from inside the design, caught it. A bench that stays at
+the ports cannot.
+
 Not checked: the cause of the setup slack's rise from +12.9 ps (r32) to +61.6 ps was not traced; r32's worst path was
 not compared with r35's.
 

@@ -106,3 +106,4 @@ r32-eco,2026-12-27,6cceaed,1,metal_eco,0.0,0.0,13.0,0.0,4.1,,0,1210,60185,,"rele
 r33,2026-12-28,58bf370,1,finish,0.0,0.0,62.3,0.0,,,0,896,59769,,"first layout of release 1.7's sources (release 1.6's drop counter and the TAP reset mend), clean clone, make route views at 8 threads in 9.5 minutes; 50,295 synthesized cells, 42 spare clusters; own clock check fails at SS in every mode on one gated tree's root, 55.3 ps of slew behind an ICGx1 (skew 44.0 ps); every other own script passes"
 r34,2026-12-28,23bd4ba,1,finish,0.0,0.0,62.4,0.0,4.0,,0,902,59775,,"r33's clone from the ECO stage on, with register clock gates sized for slew (three to ICGx2): own clock check passes at SS / TT / FF (skew 44.0 / 32.0 / 26.3 ps, slew 45.8 / 34.0 / 30.8 ps) and every own script and refusal case passes; pulled to df751cb (same netlist, no stage rerun): sign-off --only logic,layout,decks,timing PARTIAL with 21 passed and none failed, setup +61.6 ps, hold +4.0 ps; CI's targets but the bench pass"
 r35,2026-12-28,df751cb,1,signoff,0.0,0.0,61.6,0.0,4.0,,0,902,59775,15659,"release 1.7: clean-checkout make signoff at 8 threads (sign-off at 12), 81 minutes, exit 0, layout byte-identical to r34's: SIGNOFF PASS, 28 checks, figures recorded; every own script and refusal case passes (own skew 44.0 / 32.0 / 26.3 ps, insertion 314.1 ps, slew 45.8 ps at SS; make ir 12.37 mW outside the macros, VDD 1.81% and VSS 1.25% at 1.25x); power 37.4 mW, IR 1.30% / 1.23%; lines 99.1%, branches 98.8%, mutants 28 of 30 and 19 of 20"
+r35,2026-12-28,df751cb,1,release,0.0,0.0,61.6,0.0,4.0,,0,902,59775,15659,"signoff run --release -j 12 on the r35 checkout, 69 minutes: SIGNOFF PASS, 29 checks (record within 2%); release 1.7; the bench alone gives lines 98.4%, branches 98.3%, mutants 28 of 30 and 18 of 20 (survivors 5, 7, 103, 105; 103 is caught only by the MBIST fault run)"

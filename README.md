@@ -190,9 +190,9 @@ trials, which therefore have no power figure.
 
 Release 1.7 is signed off from one clean checkout of df751cb (r35): `make signoff` exited 0, with sign-off at **SIGNOFF
 PASS** (28 checks, figures recorded) and every own script and refusal case passing. The release run of the same checkout
-(`signoff run signoff/ide_bridge.toml --release`) had not ended when this was written. The pending list
-`signoff/pending` is empty. The commits after df751cb hold the run's record, pictures, excerpts and documents; none of
-them changes the flow's stages or checks.
+(`signoff run signoff/ide_bridge.toml --release`, 69 minutes) gave **SIGNOFF PASS** with 29 checks, the record within 2%
+of r35's figures. The pending list `signoff/pending` is empty. The commits after df751cb hold the run's record,
+pictures, excerpts and documents; none of them changes the flow's stages or checks.
 
 Closed:
 
@@ -222,7 +222,10 @@ Open:
   for proof; it expresses only S ? A : D with A an AND of up to three literals.
 - Hold cells: 902 (1,210 in r32, 665 in r21).
 - Surviving mutants 5, 7 and 105, each shown to change nothing at the ports in any run the specification allows
-  ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)), where they are numbered as before.
+  ([runs/r17_r18_clean_signoff.rst](runs/r17_r18_clean_signoff.rst)), where they are numbered as before. At the release
+  run, with the bench alone, mutant 103 survives too: it keeps STATUS's fail bits from loading at a run's end, which only
+  a failing macro shows, and only the MBIST fault run, which reaches inside the design, plants one. No port-only test
+  can catch it.
 - The MBIST fault run reaches inside the design, so it stands as an extra bench, which sign-off counts for coverage and
   mutants but not at a release.
 - SRAM timing and power rest on typical-only views and the specification's figures, so those figures are estimates.
